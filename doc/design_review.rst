@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and who worked concrete cases through it. A second review of the plan
+added cases S1 to S4. Each row gives the failing case, its severity, the fix
+now in the specification (or the reason for none) and the test or run that
+covers it. Test names are runs of the top-level testbench (``+test=NAME``)
+unless another script is named. Where a run is not yet in place, the row says
+so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The pending-FIFO write came one core cycle before the AR edge, so an
+       update that reached the read port on the wrong phase put ``arvalid`` on
+       the pin 9 cycles after acceptance.
+     - serious
+     - The read-port register loads at the end of a core cycle that does not
+       end on a ``clk_mem`` edge. The following ``clk_mem`` edge loads the AR
+       register and writes the pending-request FIFO together. A search takes
+       3 or 4 core edges and an update at most 8.
+     - ``latency``: an assertion on every query kind at both ``clk_mem``
+       phases
+   * - R2
+     - 16 in-flight entries allow about 0.09 updates per core cycle for the
+       block. At a higher update share the tables fill and an in-order
+       dispatch held every search behind the waiting update.
+     - serious
+     - An update queue at dispatch lets searches pass a waiting update. The
+       interface document states the update-rate bound, and the sustained
+       workload keeps its update share within it.
+     - ``workload`` (``read_interval_cycles``) and ``update_heavy``
+   * - R3
+     - The owner answered before the other replicas had the new bucket, so a
+       search issued after the result missed the new key on another engine.
+     - serious
+     - Every remote-update queue returns its write acknowledgement to the
+       owner, which releases the entry and sends the result after all four.
+     - ``visibility``: every search issued after an update's result, on any
+       engine, sees the new bucket
+   * - R4
+     - The release of entry A (index I) and the arrival of update C (index I)
+       in one cycle chained C behind A, which was gone, so C was never woken.
+     - serious
+     - A new update is compared only with entries that stay live after this
+       cycle's release.
+     - Protocol model of the owner pipeline (counterexample with the
+       comparison against all entries), and ``visibility``, which streams
+       updates of one bucket from all four engines
+   * - R5
+     - A write stall on one channel fills its remote-update queue, then every
+       owner's compare stage stops at its next update, and all searches stop.
+     - moderate
+     - None to the structure. The remote-update queue covers short stalls,
+       and the interface document states the coupling.
+     - ``write_stall``: ``wready`` low for 1 us on one channel in mid-traffic
+   * - R6
+     - About 170 reads were in flight at a core reset. Their R beats were
+       paired with new requests, an update wrote a stale bucket into all
+       replicas, and the response FIFO overflowed.
+     - serious
+     - Outstanding-read and -write counters on the ``clk_mem`` side survive a
+       core reset. The channel drops exactly that many stale beats and gives
+       no read credits until drained. ``STATUS.CORE_RESET`` reports that the
+       replicas may differ.
+     - ``core_reset``, with a query in the first cycle after the reset ends
+   * - R7
+     - A memory reset alone either broke the pairing of AW and W or left
+       contexts and in-flight entries waiting forever.
+     - serious
+     - ``rst_mem_n`` is the channels' AXI reset. The core side flushes every
+       waiting read and write with an error, which releases the entries, and
+       sets the stale flags.
+     - ``mem_reset``, with an access in the first cycle after the reset ends
+   * - R8
+     - Handshakes were live or unknown as a reset began, and the dividers
+       might never start.
+     - serious
+     - Every handshake output is gated by the asynchronously asserted reset
+       of its domain. The phase counter is loaded only by ``div_sync`` and no
+       domain's reset clears it.
+     - Four-state clocks test (``tests/clocks``) and ``core_reset``,
+       ``mem_reset``, ``cfg_reset`` with a transfer offered as each reset
+       asserts
+   * - R9
+     - The phase counter was on a scan chain, so leaving shift lost the
+       ``div_sync`` phase, and a plain root mux produced a 44 ps pulse.
+     - serious
+     - The phase counter, start flag and gate enables run on ``clk_core``
+       ahead of the glitch-free scan clock switch and stay off the chains.
+     - Four-state clocks test: entry to and exit from shift, both divided
+       clocks rise on the selected edge with no runt pulse
+   * - R10
+     - AXI error responses had no path. A failed read was modified and
+       written into three good replicas, and a failed write was never
+       reported.
+     - serious
+     - A read error reaches the compare stage with its bucket. A search
+       returns ERROR and an update writes nothing. A write error makes the
+       result ERROR and sets ``STATUS.STALE`` for that replica.
+     - ``axi_errors``
+   * - R11
+     - Full-width crossbar links needed about 1,790 horizontal wires at the
+       middle cut, more than the north band could hold.
+     - serious
+     - Update requests and results cross in two beats, index first, which
+       leaves about 1,270 wires.
+     - Floorplan document's cut count, and global-route congestion of the
+       top
+   * - R12
+     - The outline was narrower than its own engine row.
+     - serious
+     - The outline is derived from the bands and the 52% rule from the first
+       synthesis counts.
+     - Floorplan check script in CI on the placed top
+   * - R13
+     - Hold repair at 2,848 SRAM inputs was not budgeted, up to 14,000 cells.
+     - moderate
+     - SRAM clock pins may run up to 60 ps early, within the 80 ps crossing
+       limit, and the remaining hold cells are budgeted in the top's area.
+     - Not yet run: hold-buffer count and the crossing-skew script at the
+       top's first clock tree
+   * - S1
+     - An RRESP error had no storage between the AXI port and the compare
+       stage, because both FIFO words are full.
+     - serious
+     - A 256 x 1 register array in each channel holds the error bit, written
+       and read with the response FIFO's pointers.
+     - ``axi_errors``
+   * - S2
+     - After a core reset alone the hash matrix could be cleared, and a matrix
+       write during the core reset could be acknowledged and lost.
+     - serious
+     - ``MATRIX`` and ``BASE`` have no reset and are kept through every
+       reset. An access to them is not acknowledged while the core reset
+       holds.
+     - ``core_reset`` (stored keys are still found after the reset) and
+       ``cfg_reset``
+   * - S3
+     - Leaving scan shift, the divider gates' test enable fell while the
+       switch still passed ``clk_scan``, so enables changing on ``clk_core``
+       edges could cut a runt pulse.
+     - serious
+     - The gates' test enable follows the switch's synchronized selects and
+       changes only while the switch has both clocks stopped.
+     - Four-state clocks test, exit from shift
+   * - S4
+     - The top's drop analysis seemed to leave out the four engines' current.
+     - moderate
+     - None needed. The sign-off command adds each hardened block's own
+       workload power at its instances in the top's drop analysis, and the
+       limit is shared as 1% in the engine and 2% in the top.
+     - Not yet run: the top's drop analysis

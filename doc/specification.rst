@@ -1,0 +1,184 @@
+Godwit-HTE specification
+========================
+
+Godwit-HTE is a hash-table lookup block for a SmartNIC, built in ASAP7 for
+1.125 GHz at the SS corner (0.63 V, 100 C). It has four lookup engines. Each
+engine takes a 131-bit query stream, hashes the 64-bit key to a bucket with a
+programmable H3 hash, reads the whole 64-byte bucket from its own HBM3E
+pseudo-channel and compares its four slots at once. Every pseudo-channel holds
+a full replica of the table, so searches finish inside the engine that took
+them. Inserts and deletes go to the engine that owns the bucket, which reads,
+modifies and writes the bucket into all four replicas. The chip carries
+sixteen instances of the block.
+
+The ports, registers and visible behaviour are in the interface document. The
+modules and the links between the levels are in the microarchitecture
+document, and the layout is derived in the floorplan document. This page
+gives the design as a whole, its clocking and its main sizes.
+
+The approach follows *A High Throughput Parallel Hash Table Accelerator on
+HBM-enabled FPGAs*, Section III-C, which gives each processing engine its own
+memory channel and table copy and uses an H3 hash. We keep its replication
+and its bucket of four slots, and we serialise updates at an owner engine
+instead of broadcasting the query.
+
+Levels
+------
+
+=========================  ===========  =========  =====================  ==========
+Level                      Module       Instances  Routing                 Estimate
+=========================  ===========  =========  =====================  ==========
+Engine (hardened)          hte_engine   4          M1 to M6, one third     26,000 cells
+                                                   of M6 left to the top
+Top                        hte_top      1          M1 to M7                14,000 cells
+                                                                           and 16 SRAMs
+=========================  ===========  =========  =====================  ==========
+
+The engine's size is set by ``REMOTE_DEPTH``, the depth of its remote-update
+queue. Its default sits in the engine's source because the top instantiates
+the engine with no parameter override. The plan puts it at 8 and accepts 4 to
+12. It is set once from the first synthesis count.
+
+Engine pipeline
+---------------
+
+============  ======================  ==========================================================
+Stage         Unit                    Work
+============  ======================  ==========================================================
+Q             query input             Port register with a skid buffer, ``qry_ready`` from a register
+H             H3 hash                 AND of each key bit with its matrix row, XOR of all 64 rows
+D             dispatch                A search takes a read credit and goes to the read port. An
+                                      update goes to the update queue and the crossbar, so a search
+                                      passes a waiting update.
+O             owner update unit       16-entry in-flight table, one read per bucket at a time
+C             slot compare            Both halves joined, four slots compared at once. A search makes
+                                      its result and an update modifies the bucket.
+R             remote-update queue     ``REMOTE_DEPTH`` buckets from the broadcast, written into this
+                                      engine's replica
+S             result output           Search and update results merged, registered, with a skid buffer
+============  ======================  ==========================================================
+
+An update is carried by the crossbar to its owner ``index[1:0]``. The owner
+checks its index against the in-flight table, reads the bucket, modifies it in
+the compare stage and broadcasts it to all four remote-update queues. Each
+queue writes its replica and returns the write acknowledgement to the owner.
+After the fourth acknowledgement the owner releases the entry and sends the
+result to the engine that took the query. A later update of the same bucket
+waits in the table, because AXI does not order a read behind a write.
+
+Latency budget
+--------------
+
+From the edge that accepts a query to the ``clk_mem`` edge that loads the AR
+register takes at most 8 core cycles when nothing else waits. The read-port
+register loads only at the end of a core cycle that does not end on a
+``clk_mem`` edge, and the next ``clk_mem`` edge loads the AR register and
+writes the pending-request FIFO together.
+
+=====  =========================================  ===================================================
+Edge   Search                                     Update
+=====  =========================================  ===================================================
+0      query register (Q)                         Q
+1      hash register (H)                          hash and crossbar output register, first beat
+2      read-port register on the right phase      owner's input register, first beat with the index
+3      AR register and pending-FIFO write         in-flight check and allocate, second beat arrives
+4      (AR here if the read port waited a phase)  read-port register on the right phase
+5                                                 AR register, or read-port register after a wait
+6                                                 AR register after a wait
+=====  =========================================  ===================================================
+
+Throughput and memory sizes
+---------------------------
+
+Each engine issues at most one bucket read every two core cycles, which is
+one 512-bit read per ``clk_mem`` cycle on its channel. With 300 ns of memory
+latency about 300 / 1.778 = 169 reads are in flight on each channel. The
+response and pending-request FIFOs are 256 entries deep, which covers
+256 x 1.778 = 455 ns of latency at the full rate. A read is issued only with
+a free FIFO entry, so ``rready`` never falls outside reset.
+
+==================  ===========================  ===================  =============
+FIFO                Macros in each channel       Word                 Depth
+==================  ===========================  ===================  =============
+response            2 x fakeram7_256x256         low and high half    256 buckets
+pending request     fakeram_256x128,             160-bit read         256 reads
+                    fakeram7_256x32              context
+read error          256 x 1 registers            RRESP error bit      256 reads
+==================  ===========================  ===================  =============
+
+The read context is the query (131 bits), the index (24), an update flag and
+the in-flight entry (4), 160 bits in all. The response FIFO's word is the
+whole bucket and the context was written before the response came back, so
+neither has room for the read error bit. A register array beside them holds
+it, written and read with the response FIFO's pointers.
+
+Each FIFO alternates a write slot and a read slot on core cycles, set by the
+``clk_mem`` phase. The two halves of the response FIFO use opposite slots, so
+in every core cycle one half is written and the other read, and the response
+reaches the engine as a steady stream of 256-bit halves.
+
+Update rate
+-----------
+
+An in-flight entry lives for a bucket read and the slowest replica's write,
+about 2 x 300 ns plus the pipeline, or about 700 core cycles. Each owner then
+completes at most 16 / 700 = 0.023 updates per core cycle, and the block
+about 0.09. The four engines issue up to 2 reads per core cycle together, so
+at full search rate updates may be at most about 4% of the queries. The
+broadcast bus carries one bucket every two core cycles, far above that bound,
+and every replica takes one 512-bit write per ``clk_mem`` cycle.
+
+Clocks and modes
+----------------
+
+=========  ====================  ===========  ===================  ==========================================
+Clock      Source                Period       Uncertainty          Registers
+                                              (setup / hold)
+=========  ====================  ===========  ===================  ==========================================
+clk_core   pin, chip PLL         888.889 ps   25 / 8 ps            engines, crossbar, FIFO SRAMs, channel core side
+clk_mem    clk_core / 2          1,777.778 ps 50 / 8 ps            AXI registers
+clk_cfg    clk_core / 4          3,555.556 ps 100 / 8 ps           register port
+clk_scan   pin                   10 ns        100 / 8 ps           every scan register, in shift
+=========  ====================  ===========  ===================  ==========================================
+
+The dividers are integrated clock gates on the ``clk_core`` tree, enabled one
+cycle in two and one in four, so each divided clock rises on a ``clk_core``
+rising edge and is balanced with ``clk_core`` in one tree. Paths between
+``clk_core`` and a divided clock are timed as synchronous single-cycle paths,
+never as false paths or clock groups. The clock-tree limit between
+``clk_core`` and a divided clock at every crossing register pair is 80 ps.
+SRAM clock pins may run up to 60 ps early to save hold buffers on their
+inputs, and count as registers there.
+
+A phase counter selects the enabled edges. It is loaded only by ``div_sync``,
+is cleared by no domain's reset, runs on ``clk_core`` ahead of the scan clock
+switch and stays out of the scan chains. The phase therefore survives a reset
+of any one domain and a scan shift, provided ``clk_core`` keeps running.
+
+There are two modes. In ``func``, ``scan_mode`` and ``scan_en`` are 0. In
+``shift`` both are 1, a glitch-free switch drives every scan register from
+``clk_scan``, and the divider gates pass the clock through their test enable.
+The test enable is taken from the switch's own synchronized selects, so it
+changes only while the switch has both clocks stopped and no runt pulse can
+reach ``clk_mem`` or ``clk_cfg``.
+
+Resets
+------
+
+``rst_core_n``, ``rst_mem_n`` and ``rst_cfg_n`` are each asserted
+asynchronously and released through a synchronizer in their own domain.
+Functional registers use synchronous resets, because ASAP7's scan flop has no
+asynchronous reset. Every handshake output is gated by its domain's reset as
+it stands at the pin, so no port offers or accepts a transfer from the moment
+the logic behind it enters reset, even before the divided clocks run. The
+effect of each reset alone is given in the interface document.
+
+Power
+-----
+
+The static drop limit of 3% of the supply on each rail is shared as 1%
+inside an engine and 2% in the top, since the drops add. The SRAMs count
+8 mW for each 256x256, 5 mW for each 256x128 and 3 mW for each 256x32, which
+is 24 mW for each channel and 96 mW in all. The engines' current reaches them
+through the top's grid, and the top's analysis adds each engine's own
+workload power at its instance.
