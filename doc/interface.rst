@@ -309,8 +309,10 @@ and ``res<e>_valid`` at 0, ``rst_mem_n`` holds ``arvalid``, ``rready``,
 resets are held. If ``div_sync`` is 1 at ``clk_core`` rising edge ``n``,
 ``clk_mem`` and ``clk_cfg`` both rise at edge ``n + 2``. From then
 ``clk_mem`` rises at every second and ``clk_cfg`` at every fourth
-``clk_core`` edge. The divided clocks stay stopped until the first
-``div_sync``. A later pulse at the same phase changes nothing, and one at
+``clk_core`` edge. Before the first ``div_sync`` the divided clocks may be
+stopped or may run at any phase, since the phase registers have no reset,
+but they never carry a shortened pulse and every port on them is held idle
+by its reset. A later pulse at the same phase changes nothing, and one at
 another phase must not be given during traffic.
 
 What a reset of one domain alone does:

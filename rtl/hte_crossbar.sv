@@ -1,0 +1,146 @@
+// Crossbar between the engines: update requests to the owner, update results
+// back to the origin, the shared broadcast bus of modified buckets and the
+// replica write acknowledgements. Every path runs from an engine's output
+// register to an engine's input register within one core cycle, and only the
+// arbiters hold state.
+module hte_crossbar
+  import hte_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+
+  // update requests
+  input  logic [ENGINES-1:0]                    xreq_out_valid,
+  input  logic [ENGINES-1:0]                    xreq_out_first,
+  input  logic [ENGINES-1:0][1:0]               xreq_out_dest,
+  input  logic [ENGINES-1:0][XREQ_BEAT_BITS-1:0] xreq_out_data,
+  output logic [ENGINES-1:0]                    xreq_out_grant,
+  output logic [ENGINES-1:0]                    xreq_in_valid,
+  output logic [ENGINES-1:0]                    xreq_in_first,
+  output logic [ENGINES-1:0][1:0]               xreq_in_origin,
+  output logic [ENGINES-1:0][XREQ_BEAT_BITS-1:0] xreq_in_data,
+  input  logic [ENGINES-1:0]                    xreq_in_ready,
+
+  // update results
+  input  logic [ENGINES-1:0]                    xres_out_valid,
+  input  logic [ENGINES-1:0]                    xres_out_first,
+  input  logic [ENGINES-1:0][1:0]               xres_out_dest,
+  input  logic [ENGINES-1:0][XRES_BEAT_BITS-1:0] xres_out_data,
+  output logic [ENGINES-1:0]                    xres_out_grant,
+  output logic [ENGINES-1:0]                    xres_in_valid,
+  output logic [ENGINES-1:0]                    xres_in_first,
+  output logic [ENGINES-1:0][XRES_BEAT_BITS-1:0] xres_in_data,
+  input  logic [ENGINES-1:0]                    xres_in_ready,
+
+  // broadcast
+  input  logic [ENGINES-1:0]                    bc_out_valid,
+  input  logic [ENGINES-1:0]                    bc_out_first,
+  input  logic [ENGINES-1:0][INDEX_BITS-1:0]    bc_out_index,
+  input  logic [ENGINES-1:0][ENTRY_BITS-1:0]    bc_out_entry,
+  input  logic [ENGINES-1:0][HALF_BITS-1:0]     bc_out_data,
+  output logic [ENGINES-1:0]                    bc_out_grant,
+  output logic                                  bc_in_valid,
+  output logic                                  bc_in_first,
+  output logic [1:0]                            bc_in_owner,
+  output logic [INDEX_BITS-1:0]                 bc_in_index,
+  output logic [ENTRY_BITS-1:0]                 bc_in_entry,
+  output logic [HALF_BITS-1:0]                  bc_in_data,
+  input  logic [ENGINES-1:0]                    bc_in_ready,
+
+  // write acknowledgements, lane r from engine r
+  input  logic [ENGINES-1:0]                    ack_out_valid,
+  input  logic [ENGINES-1:0][1:0]               ack_out_owner,
+  input  logic [ENGINES-1:0][ENTRY_BITS-1:0]    ack_out_entry,
+  input  logic [ENGINES-1:0]                    ack_out_error,
+  output logic [ENGINES-1:0][ENGINES-1:0]       ack_in_valid,
+  output logic [ENGINES*ENTRY_BITS-1:0]         ack_in_entry,
+  output logic [ENGINES-1:0]                    ack_in_error
+);
+
+  localparam int BC_BITS = INDEX_BITS + ENTRY_BITS + HALF_BITS;
+
+  logic [ENGINES-1:0] bc_grant;
+  logic [BC_BITS-1:0] bc_bus;
+
+  // update request switch
+  hte_crossbar_switch #(
+    .WIDTH (XREQ_BEAT_BITS)
+  ) u_xreq (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .out_valid (xreq_out_valid),
+    .out_first (xreq_out_first),
+    .out_dest  (xreq_out_dest),
+    .out_data  (xreq_out_data),
+    .out_grant (xreq_out_grant),
+    .in_valid  (xreq_in_valid),
+    .in_first  (xreq_in_first),
+    .in_source (xreq_in_origin),
+    .in_data   (xreq_in_data),
+    .in_ready  (xreq_in_ready)
+  );
+
+  // update result switch
+  hte_crossbar_switch #(
+    .WIDTH (XRES_BEAT_BITS)
+  ) u_xres (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .out_valid (xres_out_valid),
+    .out_first (xres_out_first),
+    .out_dest  (xres_out_dest),
+    .out_data  (xres_out_data),
+    .out_grant (xres_out_grant),
+    .in_valid  (xres_in_valid),
+    .in_first  (xres_in_first),
+    // the origin has no use for the owner's number
+    /* verilator lint_off PINCONNECTEMPTY */
+    .in_source (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .in_data   (xres_in_data),
+    .in_ready  (xres_in_ready)
+  );
+
+  // broadcast bus
+  // A first beat goes out only while every remote-update queue has room,
+  // because each bucket is delivered to all four at once.
+  hte_arbiter u_bc_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (bc_out_valid),
+    .first   (bc_out_first),
+    .ready   (&bc_in_ready),
+    .grant   (bc_grant)
+  );
+
+  always_comb begin
+    bc_bus = '0;
+    bc_in_owner = '0;
+    for (int source = 0; source < ENGINES; source++) begin
+      bc_bus = bc_bus | ({BC_BITS{bc_grant[source]}} & {bc_out_index[source], bc_out_entry[source], bc_out_data[source]});
+      if (bc_grant[source]) begin
+        bc_in_owner = bc_in_owner | 2'(source);
+      end
+    end
+  end
+
+  assign bc_out_grant = bc_grant;
+  assign bc_in_valid = |bc_grant;
+  assign bc_in_first = |(bc_grant & bc_out_first);
+  assign {bc_in_index, bc_in_entry, bc_in_data} = bc_bus;
+
+  // write acknowledgements
+  // Only the valid is steered to the owner. Entry and error go to every engine
+  // and are read with the valid.
+  always_comb begin
+    for (int owner = 0; owner < ENGINES; owner++) begin
+      for (int replica = 0; replica < ENGINES; replica++) begin
+        ack_in_valid[owner][replica] = ack_out_valid[replica] & (ack_out_owner[replica] == 2'(owner));
+      end
+    end
+  end
+
+  assign ack_in_entry = ack_out_entry;
+  assign ack_in_error = ack_out_error;
+
+endmodule

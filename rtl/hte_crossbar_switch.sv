@@ -1,0 +1,62 @@
+// 4 x 4 switch of two-beat messages with an arbiter at each destination
+module hte_crossbar_switch
+  import hte_pkg::*;
+#(
+  parameter int WIDTH = 1
+) (
+  input  logic                            clk,
+  input  logic                            rst_n,
+
+  // senders
+  input  logic [ENGINES-1:0]              out_valid,
+  input  logic [ENGINES-1:0]              out_first,
+  input  logic [ENGINES-1:0][1:0]         out_dest,
+  input  logic [ENGINES-1:0][WIDTH-1:0]   out_data,
+  output logic [ENGINES-1:0]              out_grant,
+
+  // receivers
+  output logic [ENGINES-1:0]              in_valid,
+  output logic [ENGINES-1:0]              in_first,
+  output logic [ENGINES-1:0][1:0]         in_source,
+  output logic [ENGINES-1:0][WIDTH-1:0]   in_data,
+  input  logic [ENGINES-1:0]              in_ready
+);
+
+  logic [ENGINES-1:0][ENGINES-1:0] grant;
+
+  for (genvar destination = 0; destination < ENGINES; destination++) begin : g_destination
+    logic [ENGINES-1:0] request;
+
+    for (genvar source = 0; source < ENGINES; source++) begin : g_request
+      assign request[source] = out_valid[source] & (out_dest[source] == 2'(destination));
+    end
+
+    hte_arbiter u_arbiter (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .request (request),
+      .first   (out_first),
+      .ready   (in_ready[destination]),
+      .grant   (grant[destination])
+    );
+  end
+
+  // multiplexers
+  always_comb begin
+    out_grant = '0;
+    for (int destination = 0; destination < ENGINES; destination++) begin
+      in_valid[destination] = |grant[destination];
+      in_first[destination] = |(grant[destination] & out_first);
+      in_source[destination] = '0;
+      in_data[destination] = '0;
+      for (int source = 0; source < ENGINES; source++) begin
+        if (grant[destination][source]) begin
+          in_source[destination] = in_source[destination] | 2'(source);
+        end
+        in_data[destination] = in_data[destination] | ({WIDTH{grant[destination][source]}} & out_data[source]);
+      end
+      out_grant = out_grant | grant[destination];
+    end
+  end
+
+endmodule
