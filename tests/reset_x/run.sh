@@ -46,6 +46,7 @@ if [ -z "$netlist" ]; then
     echo "$here/hte_top_reset_tb.sv"
   } > "$out/files_$level.f"
   options=()
+  defines=()
   bad_runs=(+skip_div_sync)
 else
   level=netlist
@@ -64,7 +65,8 @@ else
     fi
     echo "$here/hte_top_reset_tb.sv"
   } > "$out/files_$level.f"
-  options=(+nospecify +define+GATE_NETLIST)
+  options=(--gates)
+  defines=(+define+GATE_NETLIST)
   bad_runs=(+skip_div_sync +early_release=mem +early_release=cfg)
   # With the engine's RTL an early core reset leaves the outputs known and
   # trips the engine's own assertions instead, so it counts only with the
@@ -77,7 +79,7 @@ fi
 run() {
   local log=$1
   shift
-  "$root/tools/sim4.sh" "$out/files_$level.f" hte_top_reset_tb "${options[@]}" "$@" > "$log" 2>&1
+  "$root/tools/sim4.sh" "${options[@]}" "$out/files_$level.f" hte_top_reset_tb "${defines[@]}" "$@" > "$log" 2>&1
 }
 
 # good run

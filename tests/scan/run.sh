@@ -68,7 +68,7 @@ file_list() {
 }
 
 simulate() {
-  "$root/tools/sim4.sh" "$1" "${level}_scan_tb" +nospecify $(cat "$out/plusargs.txt") > "$2" 2>&1
+  "$root/tools/sim4.sh" --gates "$1" "${level}_scan_tb" $(cat "$out/plusargs.txt") > "$2" 2>&1
 }
 
 # chains
