@@ -262,7 +262,9 @@ Errors
   update whose read fails returns ERROR and writes nothing.
 - A write answered with ``bresp[1]`` set makes the update's result ERROR and
   sets ``STATUS.STALE[e]`` for that replica. The other replicas keep the new
-  bucket.
+  bucket until the next update of that bucket. That update starts from the
+  owner's copy, so when the owner's own write failed it writes the owner's
+  old bucket back into all four replicas.
 - A reserved op returns ERROR after one bucket read.
 
 Registers
@@ -304,6 +306,10 @@ neither offer nor accept a transfer: ``rst_core_n`` holds ``qry<e>_ready``
 and ``res<e>_valid`` at 0, ``rst_mem_n`` holds ``arvalid``, ``rready``,
 ``awvalid``, ``wvalid`` and ``bready`` at 0, and ``rst_cfg_n`` holds
 ``cfg_ack`` at 0. This holds even before the divided clocks run.
+
+A reset must be held for at least eight cycles of its own clock. At power-up
+the resets of ``clk_mem`` and ``clk_cfg`` are held until eight cycles of
+their clock after ``div_sync``, since those clocks only start then.
 
 ``div_sync`` is pulsed by the chip for one ``clk_core`` cycle while the
 resets are held. If ``div_sync`` is 1 at ``clk_core`` rising edge ``n``,

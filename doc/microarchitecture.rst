@@ -186,25 +186,30 @@ xres_out_grant     in   From the crossbar
 Rules of the in-flight table:
 
 1. A request is allocated a free entry in the cycle after its first beat is
-   in the owner's input register. If no entry is free, it waits there and
-   ``xreq_in_ready`` falls.
+   in the owner's input register. ``xreq_in_ready`` counts the input register
+   as one place, so a request never waits there for an entry.
 2. The new request's index is compared with every entry that stays live
    after this cycle's release. If one of them has the same index, the new
-   entry waits behind the youngest such entry. Otherwise it requests its
-   read at once.
-3. An entry requests its read once, and is not released before its
-   ``done_valid``.
-4. After ``done_valid`` with ``done_written`` = 0, the entry is released. With
-   ``done_written`` = 1 it is released in the cycle after the last of its four
-   acknowledgements. An acknowledgement with the error bit makes the result
-   ERROR.
-5. At release the result is queued for ``xres_out``, and the entry that
-   waits behind the released one, if any, requests its read in the same
-   cycle.
-6. Release and allocation of the same entry may fall in one cycle.
+   entry waits behind the youngest such entry. Each live index has exactly
+   one entry marked youngest, set at allocation and cleared when a newer
+   entry links behind it. Without a match the entry offers its read from the
+   next cycle.
+3. An entry requests its read once. Ready entries are offered oldest first.
+4. ``done_valid`` comes no later than the cycle in which the broadcast's first
+   beat is granted, so every acknowledgement finds its entry counting. After
+   ``done_valid`` with ``done_written`` = 0, or after the fourth
+   acknowledgement, the entry is released in the following cycle. An
+   acknowledgement with the error bit makes the result ERROR.
+5. A waiter is woken by the release of the entry it is linked to, whatever
+   that update's outcome, and offers its read from the second cycle after
+   the release.
+6. A released entry is no longer live but stays allocated, with its fields,
+   until the first beat of its result is granted. The released entries
+   waiting for the crossbar are the result queue, served oldest first, so the
+   queue can never overflow.
 
-The result queue holds up to 16 results, so release never waits for the
-crossbar.
+These rules were model-checked before the unit was written (see the protocol
+model document).
 
 Remote-update queue
 -------------------
