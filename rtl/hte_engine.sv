@@ -4,7 +4,8 @@
 module hte_engine
   import hte_pkg::*;
 #(
-  parameter int REMOTE_DEPTH = 8
+  // Set from the first synthesis count: 4 comes nearest the planned size.
+  parameter int REMOTE_DEPTH = 4
 ) (
   // clock, resets, phase
   input  logic                      clk,
