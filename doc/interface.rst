@@ -334,10 +334,11 @@ rst_core_n    Queries and results in flight inside the block are lost, and so ar
               cycle after the reset ends, and searches among them wait for the drain.
               ``BASE``, ``MATRIX`` and ``STATUS`` are kept.
 rst_mem_n     The channels are reset with the memory controller. Every read and every
-              update waiting on a channel finishes with ERROR, including those that
-              reach it during the reset, and ``STATUS.MEM_RESET`` and every
-              ``STATUS.STALE`` bit are set. Queries are still taken. After the reset
-              traffic resumes with no further action.
+              update that was waiting on a channel when the reset began finishes with
+              ERROR, and ``STATUS.MEM_RESET`` and every ``STATUS.STALE`` bit are set.
+              A read that reaches a channel during the reset waits until the reset
+              has ended, so an engine stops taking queries once its queues are full.
+              After the reset traffic resumes with no further action.
 rst_cfg_n     The register port returns to idle, an access in progress is dropped
               without ``cfg_ack``, and ``STATUS`` is cleared. ``BASE``, ``MATRIX``
               and traffic are not affected.

@@ -1,0 +1,233 @@
+Godwit-HTE verification
+=======================
+
+The top level is verified by one self-checking testbench, ``hte_tb``, written
+from the interface document and the specification. It drives and watches only
+the ports of ``hte_top``: four query and result streams, the register port and
+four AXI4 channels, each answered by a memory model that holds one replica of
+the table. A scoreboard keeps the expected table and judges every result,
+every AXI transfer and the content of every replica. A Python reference model
+gives the hash and the bucket operations, and the testbench checks its own
+copy of them against vectors written by that model before every run.
+
+Reference model
+---------------
+
+``model/hte_reference.py`` is plain Python. It holds the H3 hash over the
+64 x 24 matrix, the bucket address and owner, the slot layout, and SEARCH,
+INSERT and DELETE on one bucket with the result record of the interface
+document. ``tests/test_reference.py`` checks it on cases typed from that
+document (with ``MATRIX[k] = k + 1`` the key 0x5 goes to index 0x000002) and
+shows that a corrupted vector is refused. It runs under pytest or as
+``python3 tests/test_reference.py``.
+
+``tests/cases/make_vectors.py`` writes two files that the testbench reads
+with ``$readmemh``. ``hash_vectors.hex`` holds four matrices with 32 keys and
+their indices each, and ``bucket_vectors.hex`` holds 256 operations on buckets
+with foreign tags, stale empty slots and duplicate keys. Each file ends with
+its own count, so a missing or short file fails the run.
+
+Two readings of the interface document are built into the model and the
+testbench. An INSERT that replaces a value keeps the slot's tag, because only
+a new slot is given 0x01. A reserved op may read its bucket on the channel of
+the engine that took it or on the owner's channel.
+
+Testbench
+---------
+
+``clk_core`` runs at ``+period_ns`` (0.888889 ns by default). The testbench
+pulses ``div_sync`` while the resets are held, and makes its own copies of
+``clk_mem`` and ``clk_cfg`` from the edge it gave (both rise at core edge
+n + 2), so it drives and samples the AXI and register ports on the edges the
+block uses. Inputs change a quarter of a core period after an edge. The scan
+clock stays still and ``scan_mode`` and ``scan_en`` stay 0.
+
+=====================  =================================================================
+File                   Content
+=====================  =================================================================
+tb/hte_tb.sv           Clocks, resets, host streams, register host, checks of every
+                       cycle, the tests
+tb/hte_tb_pkg.sv       Reference functions, replicas, memory controls, scoreboard
+tb/hte_axi_memory.sv   AXI4 memory of one channel
+tb/files.f             RTL, SRAM and cell models, then the testbench
+=====================  =================================================================
+
+Each memory model answers reads and writes after 300 ns, in order, one R beat
+and one B response per ``clk_mem`` cycle, with any number of reads in flight.
+Its store is sparse and starts at zero. A write takes effect when its B
+response is given, and a read returns the store as it stands when its R beat
+is given. A test can hold ``arready``, ``awready`` or ``wready`` low for a
+window or at random, and can answer R or B with SLVERR for one bucket or for
+the Nth transfer. An erroneous R beat carries random data.
+
+Scoreboard
+----------
+
+The scoreboard matches each result to its query by engine, tag and key, so
+results may leave in any order. The host never has two queries with the same
+tag and key open on one engine. Each query must cause exactly one bucket read
+at ``BASE + index * 64``, on its own channel for a search and on the owner's
+for an update. A read that no query taken needs fails at once.
+
+Every memory model counts the writes it has applied to each bucket. This
+version travels with each R beat. A search result must equal the search of a
+bucket that its own channel returned for a read issued after the query was
+taken, and that version may not be older than the newest update of the bucket
+whose result the host had when the search was taken. That is the visibility
+rule of the interface document.
+
+The owner applies updates of one bucket one at a time, so the write that
+follows an update's read is that update's own. An update result must fit a
+read on the owner's channel with a version no older than the writes seen when
+it was taken, nor older than the last update of that bucket from the same
+engine. If it changes the bucket, the next write of that bucket must carry
+exactly the new bucket, must not be claimed by another update, and must have
+been acknowledged by all four replicas before the result. Every replica must
+receive the writes of a bucket in the same order and with the same data, and
+at each quiesce point every write must belong to an update result and every
+replica must hold the expected table.
+
+Errors are judged the same way. A search or update may return ERROR only
+after a read answered with SLVERR, or when its bucket write was answered with
+an error on some replica. The number of ERROR results must equal the number
+of failed reads plus failed writes. After a core reset the queries in flight
+are lost, their buckets are rewritten by the host, and no read may be issued
+before the reads from before the reset have returned. During a memory reset
+the queries in flight may end with ERROR.
+
+The following are checked in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Check
+     - Outputs
+   * - No handshake during its domain's reset, also just after it asserts
+     - ``qry_ready``, ``res_valid``, AXI valids, ``rready``, ``bready``, ``cfg_ack``
+   * - ``rready`` and ``bready`` at 1 outside reset
+     - every channel, from four ``clk_mem`` cycles after ``rst_mem_n`` rises
+   * - Valid and data held until ready
+     - ``res<e>``, AR, AW, W
+   * - No change between divided-clock edges
+     - AXI outputs, ``cfg_ack``, ``cfg_rdata``
+   * - ``qry_ready`` unmoved by a new ``qry_valid``
+     - every engine
+   * - ``cfg_ack`` only while ``cfg_req`` is 1
+     - register port
+   * - No unknown control output after reset (four-state simulator)
+     - all of the above, and data while valid
+   * - At most 256 reads outstanding
+     - every channel
+
+Runs
+----
+
+Each run is ``+test=NAME``, optionally with ``+seed=N``, and ends with
+``BENCH PASS`` or ``BENCH FAIL``. Every run checks the vectors first, quiesces
+at the end with the replica check, and has a watchdog on simulated time and
+on the age of the oldest open query.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 20 10
+
+   * - Run
+     - What it does and checks
+     - Interface section
+     - Review
+   * - ``workload``
+     - All four engines offer a query every cycle, 2% of them updates, to a
+       preloaded table. Prints ``FIGURE read_interval_cycles``, the worst
+       engine's core cycles per AR handshake over 4,000 cycles (the run fails
+       above 2.02), and the power window.
+     - Throughput and the update rate
+     - R2
+   * - ``mixed``
+     - Hot buckets updated from every engine, full buckets, INSERT replacing,
+       DELETE hit and miss, reserved ops, preloaded slots with foreign tags,
+       stale empty slots and duplicate keys, random ``res_ready`` and AXI
+       readies, and SLVERR now and then. Seeds 1 and 2.
+     - Operations on a bucket, Ordering and visibility
+     - R3, R10
+   * - ``update_heavy``
+     - All updates for 300 cycles, then searches only. Once every engine has
+       taken eight searches (an engine may hold ``qry_ready`` at 0 behind the
+       update it took beyond a full queue), reads must come every 2.1 cycles
+       or faster while updates are still open.
+     - Throughput and the update rate
+     - R2
+   * - ``latency``
+     - Single queries on an idle block, every kind, accepted on and between
+       ``clk_mem`` edges. Acceptance to the ``clk_mem`` edge after which
+       ``arvalid`` is 1 must take at most 8 core cycles. The search keys and
+       their indices come from the reference model's vectors.
+     - Latency budget (specification)
+     - R1
+   * - ``visibility``
+     - After each update result, a search of its key on every engine in the
+       next cycle. Second updates of a bucket offered 0 to 11 cycles after
+       the first one's last B, so that release and arrival meet. A stream of
+       72 updates to 12 buckets from all engines, more than 16 for each
+       owner.
+     - Ordering and visibility
+     - R3, R4
+   * - ``core_reset``
+     - A 40-cycle and a 160-cycle core reset in full traffic, with queries
+       offered as each asserts and in the first cycle after. Takes resume
+       within 16 cycles and reads wait for the drain. ID and STATUS answer
+       during the reset, a MATRIX and a BASE write are acknowledged only
+       after it, the new row is used, and ``STATUS`` reads 0x1.
+     - Resets
+     - R6, R8, S2
+   * - ``mem_reset``
+     - A 400-cycle memory reset in traffic. Every engine must take queries in
+       its second half, after the flush. Traffic resumes and ``STATUS`` reads
+       0xF2 and clears.
+     - Resets
+     - R7, R8
+   * - ``cfg_reset``
+     - Register map (ID, W1C of STATUS, BASE low bits, MATRIX write-only,
+       unmapped and read-only addresses, byte address bits 1:0, back-to-back
+       accesses). Three MATRIX rows rewritten in traffic, the new row used on
+       every engine right after ``cfg_ack``. A second ``div_sync`` at the
+       same phase. A register-port reset with a read in progress and an
+       access right after it. A new BASE.
+     - Registers, Resets, Ordering and visibility
+     - R8, S2
+   * - ``axi_errors``
+     - SLVERR on reads of one bucket and on random reads, on a write to one
+       replica, on a write to the owner's own replica followed by another
+       update, and on random writes. Results, replicas and ``STATUS.STALE``
+       are checked.
+     - Errors
+     - R10, S1
+   * - ``write_stall``
+     - ``wready`` of channel 3 low for 1 us in traffic. Every query gets
+       exactly one result, and 1.5 us later every engine reads every 2.1
+       cycles or faster. Then reads take 600 ns, so the 256 read credits run
+       out.
+     - Throughput and the update rate
+     - R5
+
+Running
+-------
+
+``tests/run_bench.sh [BUILD_DIR] [TEST ...]`` builds the testbench with
+Verilator (``--binary --timing``, from ``tb/files.f``, by default in
+``build/bench``) and runs every test, or those named, with a summary line for
+each. The eleven runs take about 12 s together on this machine, and the build
+about four minutes. A run that is expected to fail stands in ``tb/pending``
+with its reason and is counted as skipped. ``tools/bench4.sh TEST [SEED]``
+runs one test in the four-state simulator, where the checks for unknown
+values take effect. ``clk_scan`` stays still in every run, as the interface
+document allows in functional operation.
+
+The checkers were seen to fail on bad input. A corrupted or missing vector
+file fails every run, and a copy of the top with one fault planted at a time
+at its ports (a flipped result bit or status, a dropped or repeated result, a
+stuck ``qry_ready``, a wrong read or write address, corrupted read or write
+data, a false write error, a wrong hash row, ``rready`` low, a valid dropped
+before its ready, a late ``arvalid``, a two-cycle ``cfg_ack``, a handshake
+during reset, an AXI output moving off the ``clk_mem`` edge) failed the run
+that exercises it, in 20 cases out of 20.
