@@ -1,0 +1,108 @@
+include = "signoff/hte_top.limits.toml"
+design = "designs/hte_top.json"
+
+# Folder of the engine's timing views; an early run may point it at the views
+# of a placed engine (-D engine_views=...)
+[vars]
+engine_views = "build/hte_engine"
+
+[files]
+synth = "build/hte_top/synth.v"
+def = "build/hte_top/final.def"
+gds = "build/hte_top/final.gds"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hte_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hte_top_shift.sdc"]
+
+# Clocks that run in the other mode too. clk_scan clocks the scan side of the
+# clock switch in functional operation, and clk_core the divider phase and the
+# core side of the switch in shift.
+
+[[timing.clock]]
+name = "clk_scan"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.100]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 0.888889
+uncertainty_ns = [0.008, 0.025]
+
+# Port budgets outside the specification's: scan outputs in functional
+# operation, and the functional ports and divider phasing in shift
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["qry*", "res*", "axi*", "cfg_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["div_sync"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+
+# Power from the sustained workload's steady-state window
+
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
+# Hardened engine, placed four times
+
+[[macro]]
+name = "hte_engine"
+lef = "build/hte_engine/hte_engine.lef"
+gds = "build/hte_engine/final.gds"
+lib = { slow = "$engine_views/hte_engine_slow.lib", typical = "$engine_views/hte_engine_typical.lib", fast = "$engine_views/hte_engine_fast.lib" }
+
+# FIFO SRAMs
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and the chains stitched after placement"
+
+# Crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_mem_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a synchronizer in every domain that it reaches"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocks.u_switch.core_busy*", "u_clocks.u_switch.scan_busy*"]
+modes = ["func"]
+reason = "the two sides of the scan clock switch see each other's busy flag through two-register synchronizers"
