@@ -65,12 +65,19 @@ received.
 
 On the crossbar, a sender holds ``valid``, ``first``, the destination and the
 data in its output register until the top returns ``grant`` for that beat.
-``grant`` is combinational in the top and is given for a first beat only when
-the destination's ``ready`` is 1. A granted first beat locks the destination
-to that source for the next cycle, in which the second beat is presented and
-granted without condition. The top arbitrates each destination round-robin
-over its sources. The beat reaches the destination's input register at the
-end of the cycle in which it was granted.
+The top decides every grant at the end of a cycle from register outputs
+only (the senders' ``valid``, ``first`` and destination, and the
+destinations' ``ready``) and holds it in a register, so ``grant`` is 1 in
+cycle ``t`` when the beat on the wires in cycle ``t`` is taken. A first beat is
+granted only to a sender that shows a first beat, and only while the
+destination's ``ready`` is 1. The granted first beat locks the destination to
+that sender for the next cycle, in which its second beat is granted without
+condition. A sender shows its next message in the cycle after its second
+beat, so it can be granted at most one message in three cycles. The top
+arbitrates each destination round-robin over its senders. An update request
+or result reaches the destination's input register at the end of the cycle
+in which it was granted. The broadcast bus adds one register in the top after
+its multiplexer, so a broadcast beat reaches the four queues one cycle later.
 
 Partition ports
 ---------------
