@@ -1,0 +1,154 @@
+# Godwit-HTE build (tools/README.rst names the tool of each step)
+
+BUILD := build
+LEVELS := hte_engine hte_top
+THREADS := 4
+
+.PHONY: all synth floorplan place views pictures check-floorplan check-floorplan-fails \
+  check-runs equivalence ci-flow ci clean-flow hte_engine hte_top FORCE
+all: place pictures check-floorplan
+
+-include tools/sim.mk
+include tools/tools.mk
+
+# Platform
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := R L
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+corner_libs = $(foreach vt,$(VTS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,\
+  AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  OA_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz))
+SLOW_LIBS := $(call corner_libs,SS)
+SRAMS := fakeram7_256x256 fakeram_256x128 fakeram7_256x32
+SRAM_LEFS := $(SRAMS:%=$(PLATFORM_DIR)/lef/%.lef)
+SRAM_LIBS := $(SRAMS:%=$(LIB_DIR)/%.lib)
+
+# Cells kept out: the platform's own bars, and the flops without a scan twin.
+# Layout may size the scan flops that replace the plain ones.
+PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+SYNTH_DONT_USE := $(PLATFORM_DONT_USE) DFFHQx4_* DFFLQx4_*
+DONT_USE := $(filter-out SDF*,$(SYNTH_DONT_USE)) SDFL*
+
+export PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS DONT_USE THREADS
+
+# Design
+RTL := rtl/hte_pkg.sv $(filter-out rtl/hte_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+sdc_of = $(firstword $(wildcard constraints/$(1)_flow.sdc) constraints/$(1)_func.sdc)
+SDC_hte_engine ?= $(call sdc_of,hte_engine)
+SDC_hte_top ?= $(call sdc_of,hte_top)
+VIEWS_SDC_hte_engine ?= $(firstword $(wildcard constraints/hte_engine_views.sdc) $(SDC_hte_engine))
+
+ENGINE_VIEWS := $(BUILD)/hte_engine/hte_engine.lef $(BUILD)/hte_engine/hte_engine.lib
+hte_top_BLACKBOXES := hte_engine
+hte_top_MACRO_LEFS := $(SRAM_LEFS) $(BUILD)/hte_engine/hte_engine.lef
+hte_top_MACRO_LIBS := $(SRAM_LIBS) $(BUILD)/hte_engine/hte_engine.lib
+hte_top_VIEWS := $(ENGINE_VIEWS)
+
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+
+# The top's chains run through the engine's, which its check traces too.
+hte_top_CHECK_DEPS := $(BUILD)/hte_engine/placed.def
+hte_top_CHECK_ARGS := --block-def hte_engine=$(BUILD)/hte_engine/placed.def
+
+# A stage is redone when the content of its inputs changes, not their dates.
+# Its key file holds their hashes and settings and is rewritten only when
+# these change.
+define write_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(1); } > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+endef
+
+define level_rules
+$(BUILD)/$(1)/synth.key: $(RTL) $(SDC_$(1)) tools/synth.tcl $($(1)_VIEWS) FORCE
+	$$(call write_key,'$(TOOL_VERSIONS)' '$(SLOW_LIBS) $(SRAM_LIBS)' '$(SYNTH_DONT_USE)' $(THREADS))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.key
+	$$(call synthesize,$(1))
+
+$(BUILD)/$(1)/floorplan.key: $(BUILD)/$(1)/synth.v $(SDC_$(1)) $(FLOW_LIB) \
+  $(addprefix flow/$(1)/,setup.tcl floorplan.tcl power.tcl) $($(1)_VIEWS) FORCE
+	$$(call write_key,'$(TOOL_VERSIONS)' '$(DONT_USE)' $(THREADS))
+
+$(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/floorplan.def &: $(BUILD)/$(1)/floorplan.key
+	$$(call layout,$(1),floorplan)
+
+$(BUILD)/$(1)/place.key: $(BUILD)/$(1)/floorplan.odb $(SDC_$(1)) $(FLOW_LIB) \
+  $(addprefix flow/$(1)/,setup.tcl place.tcl) $($(1)_VIEWS) FORCE
+	$$(call write_key,'$(TOOL_VERSIONS)' '$(DONT_USE)' $(THREADS))
+
+$(BUILD)/$(1)/placed.odb $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.v &: $(BUILD)/$(1)/place.key
+	$$(call layout,$(1),place)
+
+$(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.def flow/lib/picture.tcl
+	@echo "picture $(1): $$@"
+	@LEFS="$(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS)" DEF=$$< IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/lib/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
+
+$(BUILD)/$(1)/floorplan_check.txt: $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/floorplan.def scripts/check_floorplan.py \
+  flow/$(1)/setup.tcl $($(1)_CHECK_DEPS)
+	@echo "floorplan check $(1): $$@"
+	@python3 scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/placed.def \
+	  --settings flow/$(1)/setup.tcl --lef $(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS) \
+	  $($(1)_CHECK_ARGS) > $$@.next || { cat $$@.next; rm -f $$@.next; exit 1; }
+	@mv $$@.next $$@ && cat $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Abstract and timing views of the placed engine, for the top
+$(BUILD)/hte_engine/views.key: $(BUILD)/hte_engine/placed.odb $(VIEWS_SDC_hte_engine) $(FLOW_LIB) \
+  flow/hte_engine/setup.tcl flow/hte_engine/views.tcl FORCE
+	$(call write_key,'$(TOOL_VERSIONS)')
+
+$(ENGINE_VIEWS) &: $(BUILD)/hte_engine/views.key
+	$(call layout,hte_engine,views)
+
+synth: $(LEVELS:%=$(BUILD)/%/synth.v)
+floorplan: $(LEVELS:%=$(BUILD)/%/floorplan.odb)
+place: $(LEVELS:%=$(BUILD)/%/placed.def)
+views: $(ENGINE_VIEWS)
+pictures: $(LEVELS:%=$(BUILD)/%/placed.png)
+check-floorplan: $(LEVELS:%=$(BUILD)/%/floorplan_check.txt)
+hte_engine: $(BUILD)/hte_engine/placed.def
+hte_top: $(BUILD)/hte_top/placed.def
+
+# Equivalence of the engine's last netlist with its RTL
+equivalence: $(EQUIVALENCE_hte_engine)
+
+# Logs and reports of both levels' layout runs
+check-runs: place
+	@status=0; $(foreach level,$(LEVELS),$(call check_run_command,$(level)) || status=1;) exit $$status
+
+# The floorplan check must fail on a known bad placement, and for the faults
+# that it holds, not for a file that it can't read.
+check-floorplan-fails:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/check_floorplan.py --level hte_engine --def tests/cases/floorplan_bad.def \
+	    --entry-def tests/cases/floorplan_bad.def --settings flow/hte_engine/setup.tcl --lef $(TECH_LEF) $(CELL_LEFS) \
+	    > $(BUILD)/floorplan_bad.txt 2>&1; then \
+	  cat $(BUILD)/floorplan_bad.txt; echo "check_floorplan.py passed a bad floorplan"; exit 1; \
+	fi
+	@grep FAIL $(BUILD)/floorplan_bad.txt
+	@for item in "pin sides" "utilization at placement entry" "keep-out M6 bands" "scan chain lengths"; do \
+	  grep -q "^FAIL hte_engine $$item:" $(BUILD)/floorplan_bad.txt \
+	    || { echo "check_floorplan.py missed the fault: $$item"; exit 1; }; \
+	done
+	@! grep -q "can't be read" $(BUILD)/floorplan_bad.txt
+	@echo "check_floorplan.py failed the bad floorplan on each of its faults"
+
+# CI: the engine through placement, its logs, its floorplan and its equivalence
+ci-flow: $(BUILD)/hte_engine/placed.def
+	$(call check_run,hte_engine)
+	@$(MAKE) --no-print-directory $(BUILD)/hte_engine/floorplan_check.txt
+	@$(MAKE) --no-print-directory check-floorplan-fails
+	@$(MAKE) --no-print-directory equivalence
+
+ci: ci-flow $(CI_TARGETS)
+
+clean-flow:
+	rm -rf $(LEVELS:%=$(BUILD)/%)

@@ -1,0 +1,289 @@
+Floorplan
+=========
+
+The block is laid out in two levels. The engine partition is hardened once
+and placed four times in one row across the top. The floorplan follows the
+data flow. Queries and results enter at the north edge and drop straight into
+the engine below them, the crossbar runs east and west in a band above the
+engines, and each engine reads and writes its own SRAM group and AXI channel,
+which sit in a column under it down to the AXI pins on the south edge. The
+register port, clocks, resets and scan pins are at the west end.
+
+The flow derives the outlines from the synthesis counts each time it runs,
+with the rules below, so they follow the RTL. The figures here come from one
+full-size run of synthesis, floorplan and placement of both levels
+(``make place``) on the complete RTL with ``REMOTE_DEPTH`` at its default of 8.
+We call it run 1. Where a figure comes from the placed design, the text says
+so.
+
+Cell counts
+-----------
+
+Run 1 synthesized these cells. The top's flops include the clock switch and
+reset synchronizers, and its macros are the four engines and 16 SRAMs.
+
+==========  ========  ========  =======  ===========  ======  ===============
+Level       Logic     Flops     Buffers  Clock gates  Macros  Cell area (um2)
+==========  ========  ========  =======  ===========  ======  ===============
+hte_engine  38,170    13,470    94       0            0       7,596
+hte_top     21,849    10,864    71       4            20      5,109
+==========  ========  ========  =======  ===========  ======  ===============
+
+The four engines and the top's own cells come to 240,000 cells before
+layout. An engine has twice the cells of the specification's estimate
+(26,000), 13,470 flops against the 12,000 of the first estimate, and 7,596
+um2 of cells against 6,000, which moves its outline from 110 um to 131 um.
+
+Engine
+------
+
+Outline
+~~~~~~~
+
+The engine is square, and its core is sized for 52% utilization at the start
+of placement, counting every flop as the scan flop that replaces it and the
+tap cells. In run 1:
+
+- the synthesized cells take 7,596 um2, and 8,578 um2 once the 13,470 flops
+  are counted as scan flops (0.073 um2 more each),
+- the 2,156 tap and end-cap cells take 0.38% of the core,
+- so the core needs 8,578 / (0.52 - 0.0038) = 16,618 um2, which rounds up to
+  2,388 sites by 478 rows, 128.952 x 129.060 um,
+- and a margin of 1.08 um on each side for the pins gives a die of
+  131.112 x 131.220 um.
+
+Utilization was 51.92% at the start of placement and 54.4% after timing
+repair. The top's floorplan reads the engine's size from its abstract.
+
+Pins
+~~~~
+
+The north and south edges face the top's crossbar and channel, and each
+carries its pins on two vertical layers, M3 and M5.
+
+=====  =================================================  ======  ================
+Edge   Ports                                              Pins    Layers
+=====  =================================================  ======  ================
+north  ``qry_*``, ``res_*``, ``xreq_*``, ``xres_*``,      1,177   M3 700, M5 477
+       ``bc_*``, ``ack_*``
+south  ``rd_*``, ``resp_*``, ``wr_*``, ``wack_*``         867     M3 528, M5 339
+west   ``clk``, resets, ``mem_phase``, ``cfg_*``,         44      M4
+       ``scan_*``
+=====  =================================================  ======  ================
+
+M6 reservation
+~~~~~~~~~~~~~~
+
+The engine routes M1 to M6, and the top keeps a third of the M6 tracks over
+each engine for the crossbar and bus wires that pass over it. We reserve
+them in bands rather than in one block, so that the engine keeps M6 straps
+over its whole height and the top's wires can take whichever band is
+nearest. The period is 8.64 um (135 tracks of 64 nm, which is also 32 rows).
+The lowest 2.944 um of each period (46 tracks, 34% of the period) carries a
+routing obstruction in the engine. The core of run 1 holds 15 bands, which
+cover 44.16 um of its 129.06 um (34.2%), or 690 tracks that the top can use
+over each engine. The engine's abstract blocks M1 to M5 over the whole
+outline, and M6 everywhere but in these bands.
+
+Power grid
+~~~~~~~~~~
+
+The engine's grid has rails on M1 and M2, VDD and VSS straps on M5 every
+5.4 um, and one VDD and VSS pair of M6 straps in the middle of the free part
+of each period, so no strap enters a band. The M6 straps are the engine's
+supply pins, which the top's M7 straps join from above.
+
+Top
+---
+
+Bands
+~~~~~
+
+The top has four bands from north to south. Their heights in run 1:
+
+===============  ===========  ====================================================
+Band             Height (um)  Contents
+===============  ===========  ====================================================
+crossbar         34.83        crossbar switches, broadcast bus and their wires
+engines          131.22       four engines 10.8 um apart, with a 5.4 um channel
+                              below them to reach their south pins
+SRAMs            84.0         four groups of four SRAMs, group e under engine e
+AXI              16.2         AXI registers of channel e under group e
+===============  ===========  ====================================================
+
+The core is rounded up to whole rows and the margins are 2.16 um, so the die
+is 276.210 um high. Its width is a 10.8 um strip at the west end for the
+register port, clocks and resets, four engines of 131.112 um with three gaps
+of 10.8 um, and 5.4 um at the east end: a core of 573.048 um and a die of
+577.368 um. The outline is 2.09 to 1, with the long side south as the AXI
+pins need. The engines are placed on the routing grid, which leaves gaps of
+10.73 to 10.87 um, inside the 12 um limit.
+
+Crossbar band
+~~~~~~~~~~~~~
+
+The band is sized from the number of wires that cross the busiest vertical
+cut, the one between engines 1 and 2. With the switches of each destination
+next to its engine and the broadcast multiplexer on one side of the cut,
+these links cross it:
+
+==========================  ==============  ======
+Link                        Wires per link  Wires
+==========================  ==============  ======
+update requests, 4 links    82 and a grant  332
+update results, 4 links     69 and a grant  280
+broadcast, 2 sources        286             572
+broadcast bus to 2 engines  288             288
+broadcast ready and grant   1 each          4
+write acknowledgements      8               32
+total                                       1,508
+==========================  ==============  ======
+
+This is more than the 1,270 wires of the design review's finding R11,
+because the broadcast has to cross twice, from the far sources to the
+multiplexer and from the bus back to the far engines. Over each engine the
+reserved bands give 690 tracks, of which we count 90% (vias and pin access
+take the rest), 621 wires. The band carries the other 887 wires on M4
+(48 nm) and M6 (64 nm), of which we count 70% for the band's own cells and
+power straps, so it needs 887 / (0.7 x (1/0.048 + 1/0.064)) = 34.8 um, which
+rounds up to 129 rows (34.83 um). The floorplan script makes this sum from
+the engine's abstract, so the band follows the engine's height.
+
+The placed top of run 1 had 1,774 nets across this cut, 1,673 of them in the
+crossbar band and the engine row. That is more than the sum, partly because
+a net that placement splits into repeated segments can cross the cut more
+than once. The placement's routing estimate put the busiest 5% of the top at
+1.15 times the horizontal target, so the first global route of the top must
+show whether the band holds.
+
+SRAM groups
+~~~~~~~~~~~
+
+Each channel has two FIFOs of two SRAMs each: the response FIFO (two
+``fakeram7_256x256``) and the pending-request FIFO (``fakeram_256x128`` and
+``fakeram7_256x32``). The SRAMs have all their signal pins on the west edge,
+on M4. In each FIFO the west SRAM is mirrored (MY), so the two halves face
+each other across a 12.96 um logic channel, which holds the FIFO logic and
+the hold buffers at the SRAM inputs. The response pair is 79.46 um wide and
+the pending pair 38.04 um, so a group of 117.5 um sits under its 131 um
+engine with 3.4 um at each end and 6.8 um between the pairs. The 256x32 SRAM
+is half as high and sits at the top of the band, next to the engine's read
+port. Every SRAM and every engine has a 1.08 um halo free of cells.
+
+Pins
+~~~~
+
+The top's pins are on M5 and M7 on the north and south edges, and on M4 and
+M6 on the west edge.
+
+=====  ===========================================  ======  =================
+Edge   Ports                                        Pins    Placed
+=====  ===========================================  ======  =================
+north  ``qry<e>_*``, ``res<e>_*``                   1,060   over engine e
+south  ``axi<e>_*``                                 4,408   under column e
+west   ``cfg_*``, clocks, resets, ``div_sync``,     123     whole edge
+       ``scan_*``
+=====  ===========================================  ======  =================
+
+Utilization
+~~~~~~~~~~~
+
+The top's utilization counts its own cells (as scan flops, with the taps)
+and the SRAMs over the core area outside the engines' outlines. In run 1 that
+was 41.1% of 86,988 um2 at the start of placement and 45.4% after timing
+repair, below the 52% limit. The bands, not the area, set the top's size.
+
+Power grid
+~~~~~~~~~~
+
+The top's grid has rails on M1 and M2, M5 straps every 10.8 um, M6 straps
+every 8.64 um and an M7 mesh every 21.6 um, which is the top's supply pin
+layer. The M5 and M6 straps stop at the engines, so no top strap enters the
+reserved bands. The M5 straps run over the SRAMs and join their M4 supply
+pins, and the M7 mesh runs over everything and joins the engines' M6 straps.
+
+Scan chains
+-----------
+
+Scan flops replace the plain flops after the floorplan, and the chains are
+stitched by location after a first placement.
+
+- The engine has 4 chains, one for each quarter of its flops from south to
+  north. Each runs in a serpentine of two strips and starts and ends at the
+  west edge, where the scan pins are. In run 1 they held 3,367 or 3,368
+  flops.
+- The top has 16 chains. Chain i starts at ``scan_in[i]``, runs through a
+  sixteenth of the top's flops (a quarter of those in column i/4), then
+  through engine i/4's chain i%4, and ends on two top flops by the west
+  edge, so that ``scan_out[i]`` is driven from near its pin. In run 1 each
+  chain held 4,043 to 4,045 flops.
+- The divider phase counter, its start flag, the divider gate enables and
+  the clock switch's own registers (under ``u_clocks``) stay plain flops
+  off the chains. The reset synchronizers use flops with an asynchronous
+  reset, which have no scan twin. No chain ends on a synchronizer's first
+  stage.
+- ``scan_en`` reaches every scan flop through a buffer tree that the
+  timing-driven placement builds.
+
+Placement
+---------
+
+Run 1 placed both levels with a timing-driven global placement, timing
+repair and legalization, and timed them at the SS corner with 5% OCV and the
+constraints' uncertainty, on ideal clocks and estimated wires.
+
+==========  ========  ========  ==================  ============================
+Level       WNS (ps)  TNS (ns)  Utilization placed  Picture
+==========  ========  ========  ==================  ============================
+hte_engine  18.8      0         54.4%               ``build/hte_engine/placed.png``
+hte_top     -453.0    -311.2    45.4%               ``build/hte_top/placed.png``
+==========  ========  ========  ==================  ============================
+
+The top's figures are estimates, because they rest on the engine's timing
+view from its placement and on the SRAMs' typical-only views. The top misses
+on the links that must cross the die within one core cycle:
+
+=====================================  ==================================  ==========  =====
+From                                   To                                  Slack (ps)  Cells
+=====================================  ==================================  ==========  =====
+``u_engine3/bc_in_ready``              ``u_engine0/bc_in_data[*]``         -453.0      26
+``u_engine0/bc_out_data[*]``           ``u_engine0/bc_in_data[*]``         -445.4      24
+``u_engine3/xreq_out_first``           ``u_engine3/xreq_out_grant``        -232.7      21
+``u_engine0/xres_out_dest[*]``         ``u_engine0/xres_out_grant``        -228.1      19
+``u_engine0/xres_out_valid``           ``u_engine3/xres_in_data[*]``       -170.7      21
+``u_regs.cfg_row[*]``                  ``u_engine3/cfg_row[*]``            -170.3      35
+``rst_core_n``                         ``res3_valid``                      -84.6       14
+=====================================  ==================================  ==========  =====
+
+The broadcast grant waits for all four engines' ready, passes the arbiter and
+the bus multiplexer, and then drives every engine's input register, so its
+wire crosses the 577 um die twice in one cycle. The update grants and the
+configuration bus cross it once, and the core reset runs from the west pin
+to engine 3's handshake outputs. Most of the cells on these paths are
+repeaters. They need pipeline registers in the RTL, or budgets that allow for
+the wire, since no floorplan of this outline shortens them.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` reads each level's DEF at the start of
+placement and after it, the LEF views and the level's settings
+(``flow/LEVEL/setup.tcl``), and fails on any of these:
+
+- utilization above 52% at the start of placement,
+- a pin on another edge or layer than its name pattern gives, or a north or
+  south edge on fewer than two layers,
+- a cell inside a macro's halo, an engine not in R0, or an SRAM whose pins
+  face no mirrored SRAM across a channel of at most 12.96 um,
+- engines not in one row or more than 12 um apart,
+- less than a third of the engine's M6 reserved, or a supply strap in a
+  band,
+- signals or pins above M6 in the engine or M7 in the top,
+- a wrong number of chains, chains that differ in length by more than 2%, a
+  scan flop off the chains or on two of them, an excluded flop on a chain, a
+  chain that ends on a synchronizer's first stage, or a top chain that does
+  not pass its engine's chain.
+
+``make check-floorplan-fails`` shows it failing on a small placement with a
+query pin on the south edge, 65% utilization, no M6 bands and chains of
+unequal length (``tests/cases/floorplan_bad.def``).
