@@ -4,8 +4,9 @@ BUILD := build
 LEVELS := hte_engine hte_top
 THREADS := 4
 
-.PHONY: all synth floorplan place views pictures check-floorplan check-floorplan-fails \
-  check-runs equivalence ci-flow ci clean-flow hte_engine hte_top FORCE
+.PHONY: all synth floorplan place views clock route final signoff-engine pictures check-floorplan check-floorplan-fails \
+  check-runs equivalence ci-flow ci clean-flow hte_engine hte_top FORCE \
+  model bench bench4 check-clocks check-reset-x check-reset-x-netlist check-scan check-vt check-vt-fails
 all: place pictures check-floorplan
 
 -include tools/sim.mk
@@ -23,6 +24,9 @@ corner_libs = $(foreach vt,$(VTS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,\
   OA_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib \
   SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz))
 SLOW_LIBS := $(call corner_libs,SS)
+TYPICAL_LIBS := $(call corner_libs,TT)
+FAST_LIBS := $(call corner_libs,FF)
+CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 SRAMS := fakeram7_256x256 fakeram_256x128 fakeram7_256x32
 SRAM_LEFS := $(SRAMS:%=$(PLATFORM_DIR)/lef/%.lef)
 SRAM_LIBS := $(SRAMS:%=$(LIB_DIR)/%.lib)
@@ -33,7 +37,7 @@ PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 SYNTH_DONT_USE := $(PLATFORM_DONT_USE) DFFHQx4_* DFFLQx4_*
 DONT_USE := $(filter-out SDF*,$(SYNTH_DONT_USE)) SDFL*
 
-export PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS DONT_USE THREADS
+export PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS TYPICAL_LIBS FAST_LIBS DONT_USE THREADS
 
 # Design
 RTL := rtl/hte_pkg.sv $(filter-out rtl/hte_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -42,10 +46,13 @@ SDC_hte_engine ?= $(call sdc_of,hte_engine)
 SDC_hte_top ?= $(call sdc_of,hte_top)
 VIEWS_SDC_hte_engine ?= $(firstword $(wildcard constraints/hte_engine_views.sdc) $(SDC_hte_engine))
 
-ENGINE_VIEWS := $(BUILD)/hte_engine/hte_engine.lef $(BUILD)/hte_engine/hte_engine.lib
+ENGINE := $(BUILD)/hte_engine
+ENGINE_VIEWS_STAGE ?= final
+export ENGINE_VIEWS_STAGE
+ENGINE_VIEWS := $(ENGINE)/hte_engine.lef $(foreach corner,slow typical fast,$(ENGINE)/hte_engine_$(corner).lib)
 hte_top_BLACKBOXES := hte_engine
 hte_top_MACRO_LEFS := $(SRAM_LEFS) $(BUILD)/hte_engine/hte_engine.lef
-hte_top_MACRO_LIBS := $(SRAM_LIBS) $(BUILD)/hte_engine/hte_engine.lib
+hte_top_MACRO_LIBS := $(SRAM_LIBS) $(BUILD)/hte_engine/hte_engine_slow.lib
 hte_top_VIEWS := $(ENGINE_VIEWS)
 
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
@@ -100,21 +107,82 @@ $(BUILD)/$(1)/floorplan_check.txt: $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/floorp
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Abstract and timing views of the placed engine, for the top
-$(BUILD)/hte_engine/views.key: $(BUILD)/hte_engine/placed.odb $(VIEWS_SDC_hte_engine) $(FLOW_LIB) \
-  flow/hte_engine/setup.tcl flow/hte_engine/views.tcl FORCE
-	$(call write_key,'$(TOOL_VERSIONS)')
+# Back end of the engine: clock tree, routing and the final database, each
+# stage keyed like the ones before it
+BACK_END_KEY = '$(TOOL_VERSIONS)' '$(DONT_USE)' '$(SLOW_LIBS) $(FAST_LIBS)' $(THREADS)
+ENGINE_FLOW = $(FLOW_LIB) flow/hte_engine/setup.tcl $(SDC_hte_engine)
 
-$(ENGINE_VIEWS) &: $(BUILD)/hte_engine/views.key
-	$(call layout,hte_engine,views)
+$(ENGINE)/clock.key: $(ENGINE)/placed.odb $(ENGINE_FLOW) flow/hte_engine/clock.tcl FORCE
+	$(call write_key,$(BACK_END_KEY))
+
+$(ENGINE)/clock.odb $(ENGINE)/clock.def &: $(ENGINE)/clock.key
+	$(call layout,hte_engine,clock)
+
+$(ENGINE)/route.key: $(ENGINE)/clock.odb $(ENGINE_FLOW) flow/hte_engine/route.tcl FORCE
+	$(call write_key,$(BACK_END_KEY))
+
+$(ENGINE)/route.odb $(ENGINE)/route.def &: $(ENGINE)/route.key
+	$(call layout,hte_engine,route)
+
+$(ENGINE)/final.key: $(ENGINE)/route.odb $(ENGINE_FLOW) flow/hte_engine/finish.tcl FORCE
+	$(call write_key,$(BACK_END_KEY))
+
+$(ENGINE)/final.odb $(ENGINE)/final.def $(ENGINE)/final.v &: $(ENGINE)/final.key
+	$(call layout,hte_engine,finish)
+
+# The stream keeps the cells as instances of the kit's own layouts. The
+# technology file's LEF paths count from the DEF's folder, so it is written
+# there.
+PYTHON_EXE ?= python3
+KLAYOUT ?= klayout
+define stream
+	@echo "stream $(1): KLayout, log $(BUILD)/$(1)/stream.log"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/$(1)/stream.lyt --reference-dir $(BUILD)/$(1) \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS)
+	@$(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final.def \
+	  -rd in_files="$(CELL_GDS) $($(1)_MACRO_GDS)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(BUILD)/$(1)/stream.lyt -rd out_file=$@.next \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/stream.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/stream.log; exit 1; }
+	@mv -f $@.next $@
+endef
+
+$(ENGINE)/final.gds: $(ENGINE)/final.def
+	$(call stream,hte_engine)
+
+# Abstract and timing views of the engine, for the top. They come from the
+# final database, or from an earlier stage so that the top can start before
+# the engine is routed (make ENGINE_VIEWS_STAGE=placed). Each corner's timing
+# view is written in a session of its own, since a session with several
+# corners gives every view the slow clock-to-output.
+$(ENGINE)/views.key: $(ENGINE)/$(ENGINE_VIEWS_STAGE).odb $(VIEWS_SDC_hte_engine) $(FLOW_LIB) \
+  flow/hte_engine/setup.tcl flow/hte_engine/views.tcl FORCE
+	$(call write_key,'$(TOOL_VERSIONS)' '$(TYPICAL_LIBS)' $(ENGINE_VIEWS_STAGE))
+
+$(ENGINE)/hte_engine.lef $(ENGINE)/hte_engine_slow.lib &: $(ENGINE)/views.key
+	$(call layout,hte_engine,views,slow)
+
+$(ENGINE)/hte_engine_typical.lib: $(ENGINE)/views.key
+	$(call layout,hte_engine,views,typical)
+
+$(ENGINE)/hte_engine_fast.lib: $(ENGINE)/views.key
+	$(call layout,hte_engine,views,fast)
 
 synth: $(LEVELS:%=$(BUILD)/%/synth.v)
 floorplan: $(LEVELS:%=$(BUILD)/%/floorplan.odb)
 place: $(LEVELS:%=$(BUILD)/%/placed.def)
 views: $(ENGINE_VIEWS)
+clock: $(ENGINE)/clock.odb
+route: $(ENGINE)/route.odb
+final: $(ENGINE)/final.def $(ENGINE)/final.gds $(ENGINE_VIEWS)
 pictures: $(LEVELS:%=$(BUILD)/%/placed.png)
 check-floorplan: $(LEVELS:%=$(BUILD)/%/floorplan_check.txt)
 hte_engine: $(BUILD)/hte_engine/placed.def
+
+# Sign-off of the routed engine; it runs for half an hour or more
+signoff-engine: final
+	signoff run signoff/hte_engine.toml -j $(THREADS) --out $(BUILD)/signoff/hte_engine
 hte_top: $(BUILD)/hte_top/placed.def
 
 # Equivalence of the engine's last netlist with its RTL
@@ -148,7 +216,42 @@ ci-flow: $(BUILD)/hte_engine/placed.def
 	@$(MAKE) --no-print-directory check-floorplan-fails
 	@$(MAKE) --no-print-directory equivalence
 
-ci: ci-flow $(CI_TARGETS)
+# Checks of every landing, and the protocol models outside them
+ci:
+	scripts/ci.sh
+
+model:
+	model/run_models.sh
+
+# Testbench on the RTL, in two states and one test in four
+bench:
+	tests/run_bench.sh $(BUILD)/bench
+
+bench4:
+	tools/bench4.sh latency
+
+# Own checks
+check-clocks:
+	tests/clocks/run.sh
+
+check-reset-x:
+	tests/reset_x/run.sh
+
+check-reset-x-netlist: $(BUILD)/hte_top/placed.def $(BUILD)/hte_engine/placed.def
+	tests/reset_x/run.sh --netlist $(BUILD)/hte_top/placed.v --engine $(BUILD)/hte_engine/placed.v
+
+check-scan: $(BUILD)/hte_engine/placed.def $(BUILD)/hte_top/placed.def
+	tests/scan/run.sh --level hte_engine --netlist $(BUILD)/hte_engine/placed.v --def $(BUILD)/hte_engine/placed.def
+	tests/scan/run.sh --level hte_top --netlist $(BUILD)/hte_top/placed.v --def $(BUILD)/hte_top/placed.def \
+	  --block hte_engine=$(BUILD)/hte_engine/placed.v
+
+check-vt: $(BUILD)/hte_engine/placed.def $(BUILD)/hte_top/placed.def
+	python3 scripts/check_vt.py $(BUILD)/hte_engine/placed.def
+	python3 scripts/check_vt.py $(BUILD)/hte_top/placed.def --block hte_engine=$(BUILD)/hte_engine/placed.def
+
+check-vt-fails:
+	@if python3 scripts/check_vt.py tests/cases/check_vt_bad.def; then echo "check_vt.py passed a bad case"; exit 1; fi
+	@echo "check_vt.py failed the bad case"
 
 clean-flow:
 	rm -rf $(LEVELS:%=$(BUILD)/%)

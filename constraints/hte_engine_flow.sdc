@@ -4,8 +4,8 @@
 source [file join [file dirname [info script]] hte_engine_func.sdc]
 unset_case_analysis [get_ports scan_en]
 
-# Scan inputs in the flow
-# With scan_en free the shift paths are timed on clk_core here, so scan_en and
-# scan_in get the budget of the other inputs from the top.
-set_input_delay {*}$core -max 444.444 [get_ports {scan_en scan_in}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in}]
+# Scan enable in the flow
+# With scan_en free the shift paths are timed on clk_core here, so scan_en gets
+# the budget of the other inputs from the top.
+set_input_delay {*}$core -max 444.444 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]

@@ -58,9 +58,12 @@ set_input_delay {*}$core -min 0 $crossbar_in
 set_output_delay {*}$core -max 711.111 $crossbar_out
 set_output_delay {*}$core -min 0 $crossbar_out
 
-# Scan outputs
+# Scan ports
 # Each chain ends on a functional register, so scan_out toggles in functional
-# operation too. It takes half the cycle so that no output is left untimed.
+# operation too. Both scan ports take half the cycle so that no port is left
+# untimed once the chains are stitched.
+set_input_delay {*}$core -max 444.444 [get_ports scan_in]
+set_input_delay {*}$core -min 0 [get_ports scan_in]
 set_output_delay {*}$core -max 444.444 [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]
 

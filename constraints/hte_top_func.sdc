@@ -71,10 +71,12 @@ set_output_delay {*}$cfg -min 0 [get_ports cfg_* -filter "direction == output"]
 set_input_delay {*}$core -max 400 [get_ports div_sync]
 set_input_delay {*}$core -min 0 [get_ports div_sync]
 
-# West edge: scan outputs
+# West edge: scan ports
 # Each chain ends on a functional register, so scan_out toggles in functional
-# operation too. It is given the whole core cycle so that no output is left
-# untimed.
+# operation too. Both scan ports are given the whole core cycle so that no
+# port is left untimed once the chains are stitched.
+set_input_delay {*}$core -max 0 [get_ports scan_in]
+set_input_delay {*}$core -min 0 [get_ports scan_in]
 set_output_delay {*}$core -max 0 [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]
 
