@@ -38,10 +38,16 @@ FIFO SRAMs runs on ``clk_core``. The AXI registers of each channel run on
 and the divided clocks are single-cycle synchronous paths.
 
 ``mem_phase`` is a ``clk_core`` register output of ``hte_clocks`` that is 1 in
-every core cycle that ends on a ``clk_mem`` rising edge. It is 0 until the
-first ``div_sync``. Each engine and channel takes its own registered copy
-where it needs one, which is then 1 in the cycles that do not end on a
-``clk_mem`` edge.
+every core cycle that ends on a ``clk_mem`` rising edge. It follows the
+dividers from the first ``div_sync`` on and has no reset, so a core reset does
+not interrupt it. Engine 0 and channel 0 take it straight from ``hte_clocks``.
+A path from there to the east end of the block takes most of a core cycle, so
+engines 1 to 3 and their channels take ``mem_phase`` delayed by two registers,
+the second one placed beside them. The delayed copy equals ``mem_phase``
+because ``mem_phase`` repeats every two cycles. It differs only for two cycles
+after a ``div_sync`` that moves the phase, which must not be given during
+traffic. Each engine and channel takes its own registered copy where it needs
+one, which is then 1 in the cycles that do not end on a ``clk_mem`` edge.
 
 The engine gets two resets. ``rst_n`` is the core reset after its
 synchronizer and is used as a synchronous reset. ``rst_async_n`` is the core
@@ -91,9 +97,16 @@ wired straight through the top.
 Hash matrix
 ~~~~~~~~~~~
 
-``cfg_valid`` is 1 for one core cycle for every matrix row write, with the
-row number in ``cfg_row`` and its 24 bits in ``cfg_data``. The matrix
-registers in the engine have no reset.
+``cfg_valid`` is 1 for one core cycle for every matrix row write, with the row
+number in ``cfg_row`` and its 24 bits in ``cfg_data``. The matrix registers in
+the engine have no reset. The bus leaves the register file at the west end and
+passes through one register stage beside each engine, since one core cycle is
+too short to cross the block and reach the matrix. An engine writes the row
+two core edges after the register beside it loads ``cfg_valid``, and
+``cfg_ack`` rises no earlier than four core edges after that load, so at least
+two edges after every engine has written the row. ``BASE`` reaches each
+channel through a ``clk_mem`` copy beside it, which loads long before the
+write is acknowledged.
 
 Read port
 ~~~~~~~~~

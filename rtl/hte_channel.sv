@@ -78,9 +78,10 @@ module hte_channel
   localparam int PENDING_LOW_BITS = 128;
   localparam int INDEX_LOW = ENTRY_BITS + 1;
 
-  // clock phase and AXI reset state
+  // clock phase, AXI reset state and base
   logic                         first_half;
   logic                         axi_open;
+  logic [ADDR_BITS-7:0]         base_bucket;
 
   // read path
   logic                         read_flush;
@@ -127,13 +128,19 @@ module hte_channel
     first_half <= mem_phase;
   end
 
+  // BASE comes from the west end of the block, so each channel takes its own
+  // copy on clk_mem. A BASE write is acknowledged long after the copy loads.
+  always_ff @(posedge clk_mem) begin
+    base_bucket <= base[ADDR_BITS-1:6];
+  end
+
   // AXI read master
   hte_channel_read u_read (
     .clk_mem        (clk_mem),
     .mem_rst_n      (mem_rst_n),
     .core_reset_mem (core_reset_mem),
     .flush          (read_flush),
-    .base_bucket    (base[ADDR_BITS-1:6]),
+    .base_bucket    (base_bucket),
     .rd_valid       (rd_valid),
     .rd_index       (rd_context[INDEX_LOW +: INDEX_BITS]),
     .rd_ready       (rd_ready),
@@ -257,7 +264,7 @@ module hte_channel
     .core_reset_mem (core_reset_mem),
     .mem_reset_core (mem_reset_core),
     .first_half     (first_half),
-    .base_bucket    (base[ADDR_BITS-1:6]),
+    .base_bucket    (base_bucket),
     .wr_valid       (wr_valid),
     .wr_first       (wr_first),
     .wr_index       (wr_index),

@@ -1,7 +1,8 @@
 // Read master of one channel, on clk_mem. Reads from the engine enter a
-// two-entry AR queue whose head drives the AR port, and every R beat is
-// captured in a register for the core side. The reads open at a core reset
-// are counted, and that many R beats are dropped after it with rd_ready low.
+// two-entry AR queue of bucket indices, and the address of the head is formed
+// between its register and the AR port. Every R beat is captured in a
+// register for the core side. The reads open at a core reset are counted, and
+// that many R beats are dropped after it with rd_ready low.
 module hte_channel_read
   import hte_pkg::*;
 (
@@ -34,18 +35,23 @@ module hte_channel_read
 
   localparam int COUNT_BITS = 9;
 
-  logic [ADDR_BITS-7:0]  push_bucket;
-  logic [ADDR_BITS-7:0]  spare_bucket;
+  logic [ADDR_BITS-7:0]  ar_base;
+  logic [INDEX_BITS-1:0] ar_index;
+  logic [INDEX_BITS-1:0] spare_index;
   logic                  spare_valid;
   logic                  spare_next;
   logic                  head_free;
+  logic                  read_taken;
   logic                  accept;
   logic [COUNT_BITS-1:0] open_count;
   logic [COUNT_BITS-1:0] open_next;
   logic [COUNT_BITS-1:0] drop_count;
 
   // AR queue
-  assign push_bucket = base_bucket + (ADDR_BITS-6)'(rd_index);
+  // The queue holds indices, so that a read from the engine's pin goes
+  // straight into a register, and the adder after the head has the AR output
+  // budget to itself. The head keeps its own copy of the base, so that a
+  // BASE write cannot change araddr while a read waits for arready.
   assign head_free = !ar_valid || arready;
   assign spare_next = head_free ? (spare_valid && rd_valid) : (spare_valid || rd_valid);
 
@@ -63,22 +69,31 @@ module hte_channel_read
 
   always_ff @(posedge clk_mem) begin
     if (head_free) begin
-      ar_bucket <= spare_valid ? spare_bucket : push_bucket;
+      ar_base  <= base_bucket;
+      ar_index <= spare_valid ? spare_index : rd_index;
     end
-    if (rd_valid) begin
-      spare_bucket <= push_bucket;
+    // free again once the head takes it, so rd_valid needs no wide enable
+    if (head_free || !spare_valid) begin
+      spare_index <= rd_index;
     end
   end
 
+  assign ar_bucket = ar_base + (ADDR_BITS-6)'(ar_index);
+
   // open reads and stale beats
+  // A read is counted one edge after it is taken, so that no adder hangs on
+  // the engine's pin. A core reset lasts several clk_mem edges, so the last
+  // read taken as it begins is still counted into drop_count.
   assign accept = rvalid;
-  assign open_next = open_count + COUNT_BITS'(rd_valid) - COUNT_BITS'(accept);
+  assign open_next = open_count + COUNT_BITS'(read_taken) - COUNT_BITS'(accept);
 
   always_ff @(posedge clk_mem) begin
     if (!mem_rst_n) begin
+      read_taken <= 1'b0;
       open_count <= '0;
       drop_count <= '0;
     end else begin
+      read_taken <= rd_valid;
       open_count <= open_next;
       if (core_reset_mem) begin
         drop_count <= open_next;

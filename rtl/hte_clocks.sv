@@ -96,12 +96,17 @@ module hte_clocks (
   );
 
   // phase copies for the core logic
+  // mem_phase keeps following the dividers through a core reset, because the
+  // top delays it by two cycles for the far engines and relies on its period
+  // of two cycles being unbroken when the reset ends.
+  always_ff @(posedge clk_tree) begin
+    mem_phase <= mem_enable_next;
+  end
+
   always_ff @(posedge clk_tree) begin
     if (!core_rst_n) begin
-      mem_phase <= 1'b0;
       cfg_phase <= 1'b0;
     end else begin
-      mem_phase <= mem_enable_next;
       cfg_phase <= cfg_enable_next;
     end
   end

@@ -1,8 +1,10 @@
 // Crossbar between the engines: update requests to the owner, update results
 // back to the origin, the shared broadcast bus of modified buckets and the
-// replica write acknowledgements. Every path runs from an engine's output
-// register to an engine's input register within one core cycle, and only the
-// arbiters hold state.
+// replica write acknowledgements. The arbiters choose every grant a cycle
+// ahead from register outputs, so the data paths see only multiplexers
+// selected by registers. Requests and results run from an engine's output
+// register to an engine's input register within one core cycle, and the
+// broadcast is registered once in between because it runs to all four.
 module hte_crossbar
   import hte_pkg::*;
 (
@@ -60,7 +62,10 @@ module hte_crossbar
   localparam int BC_BITS = INDEX_BITS + ENTRY_BITS + HALF_BITS;
 
   logic [ENGINES-1:0] bc_grant;
+  logic               bc_first;
+  logic               bc_second;
   logic [BC_BITS-1:0] bc_bus;
+  logic [1:0]         bc_owner;
 
   // update request switch
   hte_crossbar_switch #(
@@ -102,32 +107,55 @@ module hte_crossbar
   );
 
   // broadcast bus
-  // A first beat goes out only while every remote-update queue has room,
-  // because each bucket is delivered to all four at once.
+  // A first beat is granted only while every remote-update queue has room,
+  // because each bucket is delivered to all four at once. Each queue's ready
+  // leaves room for two buckets beyond those it has seen, which covers the
+  // one still in the bus register.
   hte_arbiter u_bc_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (bc_out_valid),
-    .first   (bc_out_first),
+    .request (bc_out_valid & bc_out_first),
     .ready   (&bc_in_ready),
-    .grant   (bc_grant)
+    .grant   (bc_grant),
+    .first   (bc_first),
+    .second  (bc_second)
   );
 
   always_comb begin
     bc_bus = '0;
-    bc_in_owner = '0;
+    bc_owner = '0;
     for (int source = 0; source < ENGINES; source++) begin
       bc_bus = bc_bus | ({BC_BITS{bc_grant[source]}} & {bc_out_index[source], bc_out_entry[source], bc_out_data[source]});
       if (bc_grant[source]) begin
-        bc_in_owner = bc_in_owner | 2'(source);
+        bc_owner = bc_owner | 2'(source);
       end
     end
   end
 
   assign bc_out_grant = bc_grant;
-  assign bc_in_valid = |bc_grant;
-  assign bc_in_first = |(bc_grant & bc_out_first);
-  assign {bc_in_index, bc_in_entry, bc_in_data} = bc_bus;
+
+  // A granted owner must still show the beat that the grant was chosen for.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      granted_bucket_shown : assert ((bc_grant & ~(bc_out_valid & ~(bc_out_first ^ {ENGINES{bc_first}}))) == '0);
+    end
+  end
+
+  // bus register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bc_in_valid <= 1'b0;
+      bc_in_first <= 1'b0;
+    end else begin
+      bc_in_valid <= bc_first | bc_second;
+      bc_in_first <= bc_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bc_in_owner <= bc_owner;
+    {bc_in_index, bc_in_entry, bc_in_data} <= bc_bus;
+  end
 
   // write acknowledgements
   // Only the valid is steered to the owner. Entry and error go to every engine

@@ -1,4 +1,4 @@
-// 4 x 4 switch of two-beat messages with an arbiter at each destination
+// 4 x 4 switch of two-beat messages with a registered arbiter at each destination
 module hte_crossbar_switch
   import hte_pkg::*;
 #(
@@ -23,30 +23,43 @@ module hte_crossbar_switch
 );
 
   logic [ENGINES-1:0][ENGINES-1:0] grant;
+  logic [ENGINES-1:0]              first;
+  logic [ENGINES-1:0]              second;
 
   for (genvar destination = 0; destination < ENGINES; destination++) begin : g_destination
     logic [ENGINES-1:0] request;
+    logic [ENGINES-1:0] shown;
 
     for (genvar source = 0; source < ENGINES; source++) begin : g_request
-      assign request[source] = out_valid[source] & (out_dest[source] == 2'(destination));
+      assign request[source] = out_valid[source] & out_first[source] & (out_dest[source] == 2'(destination));
+      assign shown[source] = out_valid[source] & (out_dest[source] == 2'(destination))
+                             & (out_first[source] == first[destination]);
     end
 
     hte_arbiter u_arbiter (
       .clk     (clk),
       .rst_n   (rst_n),
       .request (request),
-      .first   (out_first),
       .ready   (in_ready[destination]),
-      .grant   (grant[destination])
+      .grant   (grant[destination]),
+      .first   (first[destination]),
+      .second  (second[destination])
     );
+
+    // A granted sender must still show the beat that the grant was chosen for.
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        granted_beat_shown : assert ((grant[destination] & ~shown) == '0);
+      end
+    end
   end
 
-  // multiplexers
+  // multiplexers, selected by the grant registers
   always_comb begin
     out_grant = '0;
     for (int destination = 0; destination < ENGINES; destination++) begin
-      in_valid[destination] = |grant[destination];
-      in_first[destination] = |(grant[destination] & out_first);
+      in_valid[destination] = first[destination] | second[destination];
+      in_first[destination] = first[destination];
       in_source[destination] = '0;
       in_data[destination] = '0;
       for (int source = 0; source < ENGINES; source++) begin

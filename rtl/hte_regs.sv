@@ -1,9 +1,9 @@
 // Register port and configuration bus. ID and STATUS answer on clk_cfg in the
 // cycle after the request. An access to BASE or MATRIX is handed to the core
-// side, which puts a write on the configuration bus and reports back only when
-// the engines must have applied it, and which is held in reset with the
-// engines. clk_cfg and clk_core are synchronous, so the handshake between them
-// needs no synchronizer.
+// side, which is held in reset with the engines, puts a write on the
+// configuration bus through a register stage beside each engine and reports
+// back only when the engines must have applied it. clk_cfg and clk_core are
+// synchronous, so the handshake between them needs no synchronizer.
 module hte_regs
   import hte_pkg::*;
 (
@@ -31,11 +31,11 @@ module hte_regs
   output logic                  cfg_ack,
   output logic [31:0]           cfg_rdata,
 
-  // configuration bus
-  output logic                  cfg_valid,
-  output logic [5:0]            cfg_row,
-  output logic [INDEX_BITS-1:0] cfg_data,
-  output logic [ADDR_BITS-1:0]  base
+  // configuration bus, one copy for each engine
+  output logic [ENGINES-1:0]                 cfg_valid,
+  output logic [ENGINES-1:0][5:0]            cfg_row,
+  output logic [ENGINES-1:0][INDEX_BITS-1:0] cfg_data,
+  output logic [ADDR_BITS-1:0]               base
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4854_0001;
@@ -67,6 +67,9 @@ module hte_regs
   logic                     core_busy;
   logic [1:0]               settle;
   logic                     core_done;
+  logic                     row_valid;
+  logic [5:0]               row;
+  logic [INDEX_BITS-1:0]    row_data;
   logic [ENGINES-1:0]       error_hold;
   logic [ADDR_BITS-BASE_LOW_BITS-1:0] base_high;
 
@@ -158,8 +161,10 @@ module hte_regs
   end
 
   // core side of BASE and MATRIX accesses
-  // core_done rises three core edges after the write left, which leaves the
-  // engines four core edges to apply a row before cfg_ack can rise.
+  // A row reaches the engines' ports one edge after it leaves here, and an
+  // engine writes it two edges later. core_done rises four edges after the
+  // row left, so cfg_ack comes at least two edges after the last engine has
+  // written it.
   assign issue = pending & ~core_busy & rst_n;
 
   always_ff @(posedge clk) begin
@@ -167,9 +172,9 @@ module hte_regs
       core_busy <= 1'b0;
       settle <= '0;
       core_done <= 1'b0;
-      cfg_valid <= 1'b0;
+      row_valid <= 1'b0;
     end else begin
-      cfg_valid <= issue & access_write & ~access_base;
+      row_valid <= issue & access_write & ~access_base;
       if (!pending) begin
         core_busy <= 1'b0;
         settle <= '0;
@@ -178,7 +183,7 @@ module hte_regs
         core_busy <= 1'b1;
       end else if (!core_done) begin
         settle <= settle + 2'd1;
-        core_done <= settle == 2'd2;
+        core_done <= settle == 2'd3;
       end
     end
   end
@@ -186,9 +191,25 @@ module hte_regs
   // configuration registers, kept through every reset
   always_ff @(posedge clk) begin
     if (issue & access_write & ~access_base) begin
-      cfg_row <= access_row;
-      cfg_data <= access_data[INDEX_BITS-1:0];
+      row <= access_row;
+      row_data <= access_data[INDEX_BITS-1:0];
     end
+  end
+
+  // Each engine gets its own copy of the bus, placed beside it, because one
+  // core cycle is too short to cross the die from here and then reach the
+  // matrix inside the engine.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_valid <= '0;
+    end else begin
+      cfg_valid <= {ENGINES{row_valid}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cfg_row <= {ENGINES{row}};
+    cfg_data <= {ENGINES{row_data}};
   end
 
   always_ff @(posedge clk) begin

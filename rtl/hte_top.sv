@@ -138,11 +138,13 @@ module hte_top
   logic                                   mem_reset_cfg;
   logic                                   mem_phase;
   logic                                   cfg_phase;
+  logic                                   mem_phase_delayed;
+  logic [ENGINES-1:0]                     column_phase;
 
-  // configuration
-  logic                                   cfg_valid;
-  logic [5:0]                             cfg_row;
-  logic [INDEX_BITS-1:0]                  cfg_data;
+  // configuration, one copy for each engine
+  logic [ENGINES-1:0]                     cfg_valid;
+  logic [ENGINES-1:0][5:0]                cfg_row;
+  logic [ENGINES-1:0][INDEX_BITS-1:0]     cfg_data;
   logic [ADDR_BITS-1:0]                   base;
   logic [ENGINES-1:0]                     write_error;
 
@@ -228,6 +230,19 @@ module hte_top
     .cfg_phase      (cfg_phase)
   );
 
+  // divider phase for each engine and its channel
+  // Engine 0 and channel 0 sit beside the clocks and take mem_phase itself.
+  // The path from the clocks to the east end takes most of a core cycle, so
+  // the other columns take mem_phase two registers later, the last one beside
+  // them. mem_phase repeats every second cycle once the dividers run, so the
+  // copy equals it. Neither register is reset, like mem_phase.
+  assign column_phase[0] = mem_phase;
+
+  always_ff @(posedge clk_tree) begin
+    mem_phase_delayed <= mem_phase;
+    column_phase[ENGINES-1:1] <= {(ENGINES-1){mem_phase_delayed}};
+  end
+
   // register port
   hte_regs u_regs (
     .clk             (clk_tree),
@@ -301,15 +316,15 @@ module hte_top
     .clk            (clk_tree),
     .rst_n          (core_rst_n),
     .rst_async_n    (rst_core_n),
-    .mem_phase      (mem_phase),
+    .mem_phase      (column_phase[0]),
     .scan_en        (scan_en),
     .scan_in        (4'b0000),
     /* verilator lint_off PINCONNECTEMPTY */
     .scan_out       (),
     /* verilator lint_on PINCONNECTEMPTY */
-    .cfg_valid      (cfg_valid),
-    .cfg_row        (cfg_row),
-    .cfg_data       (cfg_data),
+    .cfg_valid      (cfg_valid[0]),
+    .cfg_row        (cfg_row[0]),
+    .cfg_data       (cfg_data[0]),
     .qry_valid      (qry0_valid),
     .qry_data       (qry0_data),
     .qry_ready      (qry0_ready),
@@ -378,15 +393,15 @@ module hte_top
     .clk            (clk_tree),
     .rst_n          (core_rst_n),
     .rst_async_n    (rst_core_n),
-    .mem_phase      (mem_phase),
+    .mem_phase      (column_phase[1]),
     .scan_en        (scan_en),
     .scan_in        (4'b0000),
     /* verilator lint_off PINCONNECTEMPTY */
     .scan_out       (),
     /* verilator lint_on PINCONNECTEMPTY */
-    .cfg_valid      (cfg_valid),
-    .cfg_row        (cfg_row),
-    .cfg_data       (cfg_data),
+    .cfg_valid      (cfg_valid[1]),
+    .cfg_row        (cfg_row[1]),
+    .cfg_data       (cfg_data[1]),
     .qry_valid      (qry1_valid),
     .qry_data       (qry1_data),
     .qry_ready      (qry1_ready),
@@ -455,15 +470,15 @@ module hte_top
     .clk            (clk_tree),
     .rst_n          (core_rst_n),
     .rst_async_n    (rst_core_n),
-    .mem_phase      (mem_phase),
+    .mem_phase      (column_phase[2]),
     .scan_en        (scan_en),
     .scan_in        (4'b0000),
     /* verilator lint_off PINCONNECTEMPTY */
     .scan_out       (),
     /* verilator lint_on PINCONNECTEMPTY */
-    .cfg_valid      (cfg_valid),
-    .cfg_row        (cfg_row),
-    .cfg_data       (cfg_data),
+    .cfg_valid      (cfg_valid[2]),
+    .cfg_row        (cfg_row[2]),
+    .cfg_data       (cfg_data[2]),
     .qry_valid      (qry2_valid),
     .qry_data       (qry2_data),
     .qry_ready      (qry2_ready),
@@ -532,15 +547,15 @@ module hte_top
     .clk            (clk_tree),
     .rst_n          (core_rst_n),
     .rst_async_n    (rst_core_n),
-    .mem_phase      (mem_phase),
+    .mem_phase      (column_phase[3]),
     .scan_en        (scan_en),
     .scan_in        (4'b0000),
     /* verilator lint_off PINCONNECTEMPTY */
     .scan_out       (),
     /* verilator lint_on PINCONNECTEMPTY */
-    .cfg_valid      (cfg_valid),
-    .cfg_row        (cfg_row),
-    .cfg_data       (cfg_data),
+    .cfg_valid      (cfg_valid[3]),
+    .cfg_row        (cfg_row[3]),
+    .cfg_data       (cfg_data[3]),
     .qry_valid      (qry3_valid),
     .qry_data       (qry3_data),
     .qry_ready      (qry3_ready),
@@ -613,7 +628,7 @@ module hte_top
     .mem_rst_async_n (rst_mem_n),
     .core_reset_mem  (core_reset_mem),
     .mem_reset_core  (mem_reset_core),
-    .mem_phase       (mem_phase),
+    .mem_phase       (column_phase[0]),
     .base            (base),
     .rd_valid        (rd_valid[0]),
     .rd_context      (rd_context[0]),
@@ -659,7 +674,7 @@ module hte_top
     .mem_rst_async_n (rst_mem_n),
     .core_reset_mem  (core_reset_mem),
     .mem_reset_core  (mem_reset_core),
-    .mem_phase       (mem_phase),
+    .mem_phase       (column_phase[1]),
     .base            (base),
     .rd_valid        (rd_valid[1]),
     .rd_context      (rd_context[1]),
@@ -705,7 +720,7 @@ module hte_top
     .mem_rst_async_n (rst_mem_n),
     .core_reset_mem  (core_reset_mem),
     .mem_reset_core  (mem_reset_core),
-    .mem_phase       (mem_phase),
+    .mem_phase       (column_phase[2]),
     .base            (base),
     .rd_valid        (rd_valid[2]),
     .rd_context      (rd_context[2]),
@@ -751,7 +766,7 @@ module hte_top
     .mem_rst_async_n (rst_mem_n),
     .core_reset_mem  (core_reset_mem),
     .mem_reset_core  (mem_reset_core),
-    .mem_phase       (mem_phase),
+    .mem_phase       (column_phase[3]),
     .base            (base),
     .rd_valid        (rd_valid[3]),
     .rd_context      (rd_context[3]),
