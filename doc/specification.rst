@@ -75,17 +75,23 @@ register loads only at the end of a core cycle that does not end on a
 ``clk_mem`` edge, and the next ``clk_mem`` edge loads the AR register and
 writes the pending-request FIFO together.
 
-=====  =========================================  ===================================================
-Edge   Search                                     Update
-=====  =========================================  ===================================================
-0      query register (Q)                         Q
-1      hash register (H)                          hash and crossbar output register, first beat
-2      read-port register on the right phase      owner's input register, first beat with the index
-3      AR register and pending-FIFO write         in-flight check and allocate, second beat arrives
-4      (AR here if the read port waited a phase)  read-port register on the right phase
-5                                                 AR register, or read-port register after a wait
-6                                                 AR register after a wait
-=====  =========================================  ===================================================
+=====  ===========================================  =============================================
+Edge   Search                                       Update
+=====  ===========================================  =============================================
+0      query register (Q)                           Q
+1      hash into the search queue                   hash into the crossbar output register
+2      read-port register on the right phase        crossbar grant register
+3      AR register and pending-FIFO write           owner's input register, first beat
+4      AR register if the read port waited a phase  in-flight check and allocation
+5                                                   read-port register on the right phase
+6                                                   AR register
+7                                                   AR register if the read port waited a phase
+=====  ===========================================  =============================================
+
+A search therefore reaches the AR register 3 or 4 core edges after
+acceptance and an update 6 or 7. The crossbar's grant register, which the
+first placement of the top asked for, took one of the two spare edges of the
+budget.
 
 Throughput and memory sizes
 ---------------------------
@@ -125,8 +131,10 @@ about 2 x 300 ns plus the pipeline, or about 700 core cycles. Each owner then
 completes at most 16 / 700 = 0.023 updates per core cycle, and the block
 about 0.09. The four engines issue up to 2 reads per core cycle together, so
 at full search rate updates may be at most about 4% of the queries. The
-broadcast bus carries one bucket every two core cycles, far above that bound,
-and every replica takes one 512-bit write per ``clk_mem`` cycle.
+broadcast bus carries one bucket every two core cycles, far above that bound.
+Each channel's write buffer holds one bucket beside its AW and W registers,
+so a replica takes one write about every eight core cycles. The bound asks
+for one every eleven, and the remote-update queue absorbs bursts above it.
 
 Clocks and modes
 ----------------
@@ -182,3 +190,21 @@ inside an engine and 2% in the top, since the drops add. The SRAMs count
 is 24 mW for each channel and 96 mW in all. The engines' current reaches them
 through the top's grid, and the top's analysis adds each engine's own
 workload power at its instance.
+
+Size
+----
+
+The first synthesis of the engine, at the slow corner with the planned
+``REMOTE_DEPTH`` of 8, gave 58,524 cells and 15,645 registers against the
+plan's 26,000 cells and about 12,000 registers. Most of the difference is in
+the register cells themselves. The kit's flip-flop has only an inverted
+output, so each register that keeps its polarity adds an inverter, and each
+register with an enable adds a multiplexer cell. Registers, their inverters
+and their enable multiplexers are 43,000 of the 58,524 cells.
+
+Each remote-update queue entry holds 542 registers (a bucket, its index, its
+owner and entry), so the depth moves the engine's size most.
+``REMOTE_DEPTH`` is set to 4, the least the plan accepts, which comes nearest
+the planned size. The engine and the top's own logic are still larger than
+planned. The counts at the chosen depth are in the run records.
+
