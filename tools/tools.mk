@@ -28,13 +28,14 @@ define synthesize
 	  || { tail -30 $(BUILD)/$(1)/synth.log; exit 1; }
 endef
 
-# $(call layout,LEVEL,STAGE)
+# $(call layout,LEVEL,STAGE[,CORNER]): a corner, where given, names the
+# session's only corner and its log
 define layout
-	@echo "layout $(1) $(2): laypnr, log $(BUILD)/$(1)/$(2).log"
+	@echo "layout $(1) $(2)$(3:%= %): laypnr, log $(BUILD)/$(1)/$(2)$(3:%=_%).log"
 	@LEVEL=$(1) RESULTS=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=$(SDC_$(1)) VIEWS_SDC=$(VIEWS_SDC_$(1)) \
-	MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" STAGE_HOOKS=$(STAGE_HOOKS) \
-	$(LAYPNR) -exit flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
-	  || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
+	MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" STAGE_HOOKS=$(STAGE_HOOKS) CORNER=$(3) \
+	$(LAYPNR) -exit flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(2)$(3:%=_%).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/$(2)$(3:%=_%).log; exit 1; }
 endef
 
 # $(call check_run,LEVEL): fails on an unconstrained endpoint, a constraint
