@@ -142,10 +142,10 @@ define stream
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS)
 	@$(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final.def \
 	  -rd in_files="$(CELL_GDS) $($(1)_MACRO_GDS)" -rd seal_file= -rd layer_map= \
-	  -rd tech_file=$(BUILD)/$(1)/stream.lyt -rd out_file=$@.next \
+	  -rd tech_file=$(BUILD)/$(1)/stream.lyt -rd out_file=$(@:.gds=.next.gds) \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/stream.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/stream.log; exit 1; }
-	@mv -f $@.next $@
+	@mv -f $(@:.gds=.next.gds) $@
 endef
 
 $(ENGINE)/final.gds: $(ENGINE)/final.def

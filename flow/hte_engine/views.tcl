@@ -3,15 +3,31 @@
 set here [file dirname [file normalize [info script]]]
 source $here/../lib/setup.tcl
 source $here/../lib/floorplan.tcl
+source $here/../lib/corners.tcl
 source $here/setup.tcl
+
+# Each timing view is written in a session with its corner alone. With
+# several corners loaded, every view would get the slow clock-to-output.
+set corner $::env(CORNER)
+set stage $::env(ENGINE_VIEWS_STAGE)
 
 # The timing view comes from constraints without port drivers, which would
 # otherwise count into every arc.
 set ::env(SDC) $::env(VIEWS_SDC)
-load_stage placed
-estimate_parasitics -placement
+read_corner_libraries [list $corner]
+read_db $results/$stage.odb
+if {$stage eq "placed"} {
+  read_constraints
+  estimate_parasitics -placement
+} else {
+  read_clocked_constraints
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+}
 
-write_timing_model -library_name $level $results/$level.lib
+write_timing_model -library_name ${level}_$corner $results/${level}_$corner.lib
+if {$corner ne "slow"} {
+  exit
+}
 
 # The abstract blocks every layer that the engine uses over its whole
 # outline, then opens the reserved M6 bands again for the top's wires.
