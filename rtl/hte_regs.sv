@@ -65,11 +65,14 @@ module hte_regs
 
   logic                     issue;
   logic                     core_busy;
-  logic [1:0]               settle;
+  logic [2:0]               settle;
   logic                     core_done;
   logic                     row_valid;
   logic [5:0]               row;
   logic [INDEX_BITS-1:0]    row_data;
+  logic [ENGINES-1:0]                 cfg_valid_mid;
+  logic [ENGINES-1:0][5:0]            cfg_row_mid;
+  logic [ENGINES-1:0][INDEX_BITS-1:0] cfg_data_mid;
   logic [ENGINES-1:0]       error_hold;
   logic [ADDR_BITS-BASE_LOW_BITS-1:0] base_high;
 
@@ -161,8 +164,8 @@ module hte_regs
   end
 
   // core side of BASE and MATRIX accesses
-  // A row reaches the engines' ports one edge after it leaves here, and an
-  // engine writes it two edges later. core_done rises four edges after the
+  // A row reaches the engines' ports two edges after it leaves here, and an
+  // engine writes it two edges later. core_done rises five edges after the
   // row left, so cfg_ack comes at least two edges after the last engine has
   // written it.
   assign issue = pending & ~core_busy & rst_n;
@@ -182,8 +185,8 @@ module hte_regs
       end else if (!core_busy) begin
         core_busy <= 1'b1;
       end else if (!core_done) begin
-        settle <= settle + 2'd1;
-        core_done <= settle == 2'd3;
+        settle <= settle + 3'd1;
+        core_done <= settle == 3'd4;
       end
     end
   end
@@ -196,20 +199,20 @@ module hte_regs
     end
   end
 
-  // Each engine gets its own copy of the bus, placed beside it, because one
-  // core cycle is too short to cross the die from here and then reach the
-  // matrix inside the engine.
+  // Each engine gets its own copy of the bus in two stages, one halfway and
+  // one beside the engine, because one core cycle is too short to cross the
+  // die from here. The copies need no reset: row_valid is held at 0 through
+  // the reset, which lasts longer than the two stages.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cfg_valid <= '0;
-    end else begin
-      cfg_valid <= {ENGINES{row_valid}};
-    end
+    cfg_valid_mid <= {ENGINES{row_valid}};
+    cfg_row_mid <= {ENGINES{row}};
+    cfg_data_mid <= {ENGINES{row_data}};
   end
 
   always_ff @(posedge clk) begin
-    cfg_row <= {ENGINES{row}};
-    cfg_data <= {ENGINES{row_data}};
+    cfg_valid <= cfg_valid_mid;
+    cfg_row <= cfg_row_mid;
+    cfg_data <= cfg_data_mid;
   end
 
   always_ff @(posedge clk) begin

@@ -42,3 +42,14 @@ this file.
      - not run
      - 32,808 synthesized, 86,877 placed with taps
      - 108,282 with SRAMs
+   * - t02
+     - 2026-12-20
+     - hte_top
+     - global placement
+     - -306.9
+     - -0.71
+     - not run
+     - 0.099 (placement)
+     - not run
+     - 89,198 placed with taps
+     - 109,094 with SRAMs
