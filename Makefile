@@ -6,7 +6,7 @@ THREADS := 4
 
 .PHONY: all synth floorplan place views clock route final signoff-engine pictures check-floorplan check-floorplan-fails \
   check-runs equivalence ci-flow ci clean-flow hte_engine hte_top FORCE \
-  model bench bench4 check-clocks check-reset-x check-reset-x-netlist check-scan check-vt check-vt-fails
+  model bench bench4 check-clocks check-reset-x check-reset-x-netlist check-scan check-vt check-vt-fails readme-picture
 all: place pictures check-floorplan
 
 -include tools/sim.mk
@@ -177,6 +177,12 @@ clock: $(ENGINE)/clock.odb
 route: $(ENGINE)/route.odb
 final: $(ENGINE)/final.def $(ENGINE)/final.gds $(ENGINE_VIEWS)
 pictures: $(LEVELS:%=$(BUILD)/%/placed.png)
+
+# The README's picture of the placed top, a third of the full size
+readme-picture: $(BUILD)/hte_top/placed.png scripts/shrink_png.py
+	@mkdir -p doc/images
+	python3 scripts/shrink_png.py $< doc/images/hte_top_placed.png --factor 3
+
 check-floorplan: $(LEVELS:%=$(BUILD)/%/floorplan_check.txt)
 hte_engine: $(BUILD)/hte_engine/placed.def
 

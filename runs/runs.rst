@@ -53,3 +53,14 @@ this file.
      - not run
      - 89,198 placed with taps
      - 109,094 with SRAMs
+   * - t03
+     - 2026-12-20
+     - hte_top
+     - global placement
+     - -42.7
+     - -0.07
+     - not run
+     - 0.099 (placement)
+     - not run
+     - 86,623 placed with taps
+     - 108,573 with SRAMs
