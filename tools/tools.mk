@@ -12,12 +12,12 @@ STAGE_HOOKS := tools/hooks
 
 # The sources that a level was synthesized from, copied beside its netlist,
 # so that the equivalence check reads the same RTL while rtl/ moves on
-sources_of = $(addprefix $(BUILD)/$(1)/rtl/,$(notdir $(RTL)))
+sources_of = $(addprefix $(BUILD)/$(1)/rtl/,$(notdir $(RTL_$(1))))
 
 # $(call synthesize,LEVEL)
 define synthesize
 	@rm -rf $(BUILD)/$(1)/rtl && mkdir -p $(BUILD)/$(1)/rtl
-	@cp $(RTL) $(BUILD)/$(1)/rtl/
+	@cp $(RTL_$(1)) $(BUILD)/$(1)/rtl/
 	@echo "synthesis $(1): gatesyn, log $(BUILD)/$(1)/synth.log"
 	@SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_SOURCES="$(call sources_of,$(1))" \
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$($(1)_MACRO_LIBS)" \
