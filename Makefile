@@ -41,6 +41,11 @@ export PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_LIBS TYPICAL_LIBS FAST_LIBS DONT_USE
 
 # Design
 RTL := rtl/hte_pkg.sv $(filter-out rtl/hte_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# Each level is synthesized from the sources that its design file lists, so
+# that a change in the top's RTL does not redo the engine.
+design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+RTL_hte_engine := $(call design_files,hte_engine)
+RTL_hte_top := $(call design_files,hte_top)
 sdc_of = $(firstword $(wildcard constraints/$(1)_flow.sdc) constraints/$(1)_func.sdc)
 SDC_hte_engine ?= $(call sdc_of,hte_engine)
 SDC_hte_top ?= $(call sdc_of,hte_top)
@@ -71,7 +76,7 @@ define write_key
 endef
 
 define level_rules
-$(BUILD)/$(1)/synth.key: $(RTL) $(SDC_$(1)) tools/synth.tcl $($(1)_VIEWS) FORCE
+$(BUILD)/$(1)/synth.key: $(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl $($(1)_VIEWS) FORCE
 	$$(call write_key,'$(TOOL_VERSIONS)' '$(SLOW_LIBS) $(SRAM_LIBS)' '$(SYNTH_DONT_USE)' $(THREADS))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.key
