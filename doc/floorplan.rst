@@ -12,8 +12,8 @@ register port, clocks, resets and scan pins are at the west end.
 The flow derives the outlines from the synthesis counts each time it runs,
 with the rules below, so they follow the RTL. The figures here come from one
 full-size run of synthesis, floorplan and placement of both levels
-(``make place``) on the complete RTL with ``REMOTE_DEPTH`` at its default of 8.
-We call it run 1. Where a figure comes from the placed design, the text says
+(``make place``) on the complete RTL with ``REMOTE_DEPTH`` at its default of 4,
+which are runs e01 and t01 of the run table. We call them run 1 here. Where a figure comes from the placed design, the text says
 so.
 
 Cell counts
@@ -262,6 +262,12 @@ configuration bus cross it once, and the core reset runs from the west pin
 to engine 3's handshake outputs. Most of the cells on these paths are
 repeaters. They need pipeline registers in the RTL, or budgets that allow for
 the wire, since no floorplan of this outline shortens them.
+
+The crossbar now decides its grants from registers and the broadcast bus and
+configuration bus have register stages near the engines. With these the top
+placed at -42.7 ps WNS and -0.07 ns TNS (run t03), on the same outline, and
+only the core reset's path to engine 3's handshake gates is still more than a
+few picoseconds short.
 
 Checks
 ------
