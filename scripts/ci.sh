@@ -53,7 +53,7 @@ step engine_flow make --no-print-directory ci-flow
 # constraints and taps of both levels
 step engine_early signoff_partial "$logs/engine_early" \
   signoff/hte_engine.toml --early build/hte_engine/placed.def -j "$jobs" --out build/signoff/ci_engine_early
-step top_synthesis make --no-print-directory build/hte_top/synth.v
+step top_synthesis make --no-print-directory ENGINE_VIEWS_STAGE=placed build/hte_top/synth.v
 step top_early signoff_partial "$logs/top_early" \
   signoff/hte_top.toml --early build/hte_top/synth.v -j "$jobs" --out build/signoff/ci_top_early
 
