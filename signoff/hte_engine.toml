@@ -30,7 +30,7 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
 [[timing.port]]
-name = ["rst_n", "mem_phase", "cfg_*", "rd_*", "resp_*", "wr_*", "wack_*", "scan_out*"]
+name = ["rst_n", "mem_phase", "cfg_*", "rd_*", "resp_*", "wr_*", "wack_*", "scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.444444]
 output_ns = [0.0, 0.444444]

@@ -37,12 +37,13 @@ modes = ["shift"]
 period_ns = 0.888889
 uncertainty_ns = [0.008, 0.025]
 
-# Port budgets outside the specification's: scan outputs in functional
+# Port budgets outside the specification's: scan ports in functional
 # operation, and the functional ports and divider phasing in shift
 
 [[timing.port]]
-name = ["scan_out*"]
+name = ["scan_in*", "scan_out*"]
 modes = ["func"]
+input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]
 
 [[timing.port]]
