@@ -6,7 +6,8 @@ THREADS := 4
 
 .PHONY: all synth floorplan place views clock route final signoff-engine pictures check-floorplan check-floorplan-fails \
   check-runs equivalence ci-flow ci clean-flow hte_engine hte_top FORCE \
-  model bench bench4 check-clocks check-reset-x check-reset-x-netlist check-scan check-vt check-vt-fails readme-picture
+  model bench bench4 check-clocks check-reset-x check-reset-x-netlist check-scan check-vt check-vt-fails readme-picture \
+  top-clock top-route top-final signoff-top
 all: place pictures check-floorplan
 
 -include tools/sim.mk
@@ -153,7 +154,12 @@ define stream
 	@mv -f $(@:.gds=.next.gds) $@
 endef
 
-$(ENGINE)/final.gds: $(ENGINE)/final.def
+# KLayout stamps the time into the GDS, so the stream is keyed on the DEF's
+# content and redone only when that changes.
+$(ENGINE)/stream.key: $(ENGINE)/final.def $(CELL_GDS) FORCE
+	$(call write_key,'$(KLAYOUT)')
+
+$(ENGINE)/final.gds: $(ENGINE)/stream.key
 	$(call stream,hte_engine)
 
 # Abstract and timing views of the engine, for the top. They come from the
@@ -173,6 +179,44 @@ $(ENGINE)/hte_engine_typical.lib: $(ENGINE)/views.key
 
 $(ENGINE)/hte_engine_fast.lib: $(ENGINE)/views.key
 	$(call layout,hte_engine,views,fast)
+
+# Back end of the top: clock tree, routing and the final database, keyed
+# like the engine's stages, and its GDS, which takes in the engine's
+TOP := $(BUILD)/hte_top
+TOP_FLOW = $(FLOW_LIB) flow/hte_top/setup.tcl flow/hte_top/back_end.tcl $(SDC_hte_top) $(ENGINE_VIEWS) \
+  $(wildcard $(STAGE_HOOKS)/top_*.tcl)
+hte_top_MACRO_GDS := $(ENGINE)/final.gds
+
+$(TOP)/clock.key: $(TOP)/placed.odb $(TOP_FLOW) flow/hte_top/clock.tcl FORCE
+	$(call write_key,$(BACK_END_KEY))
+
+$(TOP)/clock.odb $(TOP)/clock.def &: $(TOP)/clock.key
+	$(call layout,hte_top,clock)
+
+$(TOP)/route.key: $(TOP)/clock.odb $(TOP_FLOW) flow/hte_top/route.tcl FORCE
+	$(call write_key,$(BACK_END_KEY))
+
+$(TOP)/route.odb $(TOP)/route.def &: $(TOP)/route.key
+	$(call layout,hte_top,route)
+
+$(TOP)/final.key: $(TOP)/route.odb $(TOP_FLOW) flow/hte_top/finish.tcl FORCE
+	$(call write_key,$(BACK_END_KEY))
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.key
+	$(call layout,hte_top,finish)
+
+# The FIFO SRAMs of the kit have no layout and stay empty cells.
+$(TOP)/final.gds: export GDS_ALLOW_EMPTY = fakeram.*
+$(TOP)/final.gds: $(TOP)/final.def $(hte_top_MACRO_GDS)
+	$(call stream,hte_top)
+
+top-clock: $(TOP)/clock.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.def $(TOP)/final.gds
+
+# Sign-off of the routed top, once the engine's has passed
+signoff-top: top-final
+	signoff run signoff/hte_top.toml -j $(THREADS) --out $(BUILD)/signoff/hte_top
 
 synth: $(LEVELS:%=$(BUILD)/%/synth.v)
 floorplan: $(LEVELS:%=$(BUILD)/%/floorplan.odb)

@@ -31,6 +31,50 @@ this file.
      - not run
      - 51,734 synthesized, 58,897 placed with taps
      - 9,149
+   * - e02
+     - 2026-12-20
+     - hte_engine
+     - clock tree, global route
+     - -17.9
+     - -0.22
+     - +3.8 (FF)
+     - 0
+     - not run
+     - not counted
+     - not counted
+   * - e03
+     - 2026-12-20
+     - hte_engine
+     - clock tree
+     - -43.2
+     - -6.59
+     - +9.1 (FF)
+     - not run
+     - not run
+     - not counted
+     - not counted
+   * - e04
+     - 2026-12-20
+     - hte_engine
+     - final database, GDS, sign-off
+     - +16.5 (sign-off), -1.8 (flow)
+     - 0 (sign-off)
+     - +6.4 (FF, sign-off)
+     - 0
+     - 0 (router), drc passed
+     - 58,635 placed
+     - 9,290
+   * - e05
+     - 2026-12-20
+     - hte_engine
+     - clock tree (one variant routed)
+     - -14.8 to -20.9
+     - -10.4 to -29.4
+     - +2.3 to +10.0 (FF)
+     - not run
+     - not run
+     - not counted
+     - not counted
    * - t01
      - 2026-12-20
      - hte_top
@@ -64,3 +108,14 @@ this file.
      - not run
      - 86,623 placed with taps
      - 108,573 with SRAMs
+   * - t04
+     - 2026-12-20
+     - hte_top
+     - final database and GDS
+     - -112.2
+     - -3.90
+     - -8.1 (FF)
+     - 261 tracks over the adjusted capacity, 0 over the tracks
+     - 0 (router)
+     - 103,471 placed
+     - 111,022 with SRAMs
