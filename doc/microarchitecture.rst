@@ -177,7 +177,7 @@ four engines at once.
 The write acknowledgements need no arbitration. Each engine's
 ``ack_out_valid``, ``ack_out_entry`` and ``ack_out_error`` are wired to lane
 ``r`` (``r`` being that engine) of ``ack_in_*`` of the engine named by
-``ack_out_owner``, and to no other.
+``ack_out_owner``, and to no other, through one register in the top.
 
 Owner update unit
 -----------------

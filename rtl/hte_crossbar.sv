@@ -3,8 +3,9 @@
 // replica write acknowledgements. The arbiters choose every grant a cycle
 // ahead from register outputs, so the data paths see only multiplexers
 // selected by registers. Requests and results run from an engine's output
-// register to an engine's input register within one core cycle, and the
-// broadcast is registered once in between because it runs to all four.
+// register to an engine's input register within one core cycle. The
+// broadcast, which runs to all four engines, and the write acknowledgements
+// are registered once in between.
 module hte_crossbar
   import hte_pkg::*;
 (
@@ -159,16 +160,23 @@ module hte_crossbar
 
   // write acknowledgements
   // Only the valid is steered to the owner. Entry and error go to every engine
-  // and are read with the valid.
-  always_comb begin
-    for (int owner = 0; owner < ENGINES; owner++) begin
-      for (int replica = 0; replica < ENGINES; replica++) begin
-        ack_in_valid[owner][replica] = ack_out_valid[replica] & (ack_out_owner[replica] == 2'(owner));
+  // and are read with the valid. A register halfway lets an acknowledgement
+  // cross the die from engine 3 to engine 0, which one core cycle does not.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_in_valid <= '0;
+    end else begin
+      for (int owner = 0; owner < ENGINES; owner++) begin
+        for (int replica = 0; replica < ENGINES; replica++) begin
+          ack_in_valid[owner][replica] <= ack_out_valid[replica] & (ack_out_owner[replica] == 2'(owner));
+        end
       end
     end
   end
 
-  assign ack_in_entry = ack_out_entry;
-  assign ack_in_error = ack_out_error;
+  always_ff @(posedge clk) begin
+    ack_in_entry <= ack_out_entry;
+    ack_in_error <= ack_out_error;
+  end
 
 endmodule
