@@ -74,7 +74,8 @@
       "+test=mem_reset",
       "+test=cfg_reset",
       "+test=axi_errors",
-      "+test=write_stall"
+      "+test=write_stall",
+      "+test=scan_shift"
     ],
     "data": [
       "tests/cases/hash_vectors.hex",

@@ -43,7 +43,7 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": null,
+      "period_ns": 10,
       "target_ns": 10
     }
   ],
@@ -83,7 +83,8 @@
       "+test=mem_reset",
       "+test=cfg_reset",
       "+test=axi_errors",
-      "+test=write_stall"
+      "+test=write_stall",
+      "+test=scan_shift"
     ],
     "data": [
       "tests/cases/hash_vectors.hex",

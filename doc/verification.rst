@@ -27,10 +27,12 @@ their indices each, and ``bucket_vectors.hex`` holds 256 operations on buckets
 with foreign tags, stale empty slots and duplicate keys. Each file ends with
 its own count, so a missing or short file fails the run.
 
-Two readings of the interface document are built into the model and the
+Three readings of the interface document are built into the model and the
 testbench. An INSERT that replaces a value keeps the slot's tag, because only
 a new slot is given 0x01. A reserved op may read its bucket on the channel of
-the engine that took it or on the owner's channel.
+the engine that took it or on the owner's channel. A BASE or MATRIX write
+that a register-port reset drops while it waits for the end of a core reset
+changes nothing, since that reset leaves BASE and MATRIX as they were.
 
 Testbench
 ---------
@@ -39,8 +41,9 @@ Testbench
 pulses ``div_sync`` while the resets are held, and makes its own copies of
 ``clk_mem`` and ``clk_cfg`` from the edge it gave (both rise at core edge
 n + 2), so it drives and samples the AXI and register ports on the edges the
-block uses. Inputs change a quarter of a core period after an edge. The scan
-clock stays still and ``scan_mode`` and ``scan_en`` stay 0.
+block uses. Inputs change a quarter of a core period after an edge. Only the
+``scan_shift`` run moves ``clk_scan`` (10 ns), ``scan_mode``, ``scan_en`` and
+``scan_in``. Elsewhere the scan clock stays low and the scan inputs stay 0.
 
 =====================  =================================================================
 File                   Content
@@ -69,6 +72,10 @@ tag and key open on one engine. Each query must cause exactly one bucket read
 at ``BASE + index * 64``, on its own channel for a search and on the owner's
 for an update. A read that no query taken needs fails at once.
 
+INSERT values are a counter multiplied by an odd 56-bit constant, so they
+stay unique and every bit of the value field changes, including the high bits
+that cross the crossbar in the first beat of an update request.
+
 Every memory model counts the writes it has applied to each bucket. This
 version travels with each R beat. A search result must equal the search of a
 bucket that its own channel returned for a read issued after the query was
@@ -95,7 +102,7 @@ are lost, their buckets are rewritten by the host, and no read may be issued
 before the reads from before the reset have returned. During a memory reset
 the queries in flight may end with ERROR.
 
-The following are checked in every cycle.
+The following are checked in every cycle, the last two only in the runs named.
 
 .. list-table::
    :header-rows: 1
@@ -119,6 +126,23 @@ The following are checked in every cycle.
      - all of the above, and data while valid
    * - At most 256 reads outstanding
      - every channel
+   * - Port changes only on an edge of their clock, judged by event time
+       (``scan_shift``)
+     - AXI outputs, ``cfg_ack``, ``cfg_rdata``
+   * - At most 16 updates of different buckets reading at once on an owner's
+       channel (``update_heavy``)
+     - every channel
+
+The event-time check tells ``clk_scan`` edges from core edges, which sampling
+at core edges cannot, so it holds through the entry to and exit from shift,
+where an extra divided-clock pulse or a runt would show. A change must come in the same time step as a core edge
+at which the testbench's copy of the port's divided clock rises, as a
+``clk_scan`` edge from the rise of ``scan_mode`` until four ``clk_scan``
+cycles after its fall, or as the domain's reset pin, ``scan_mode`` or
+``scan_en`` changes. Core edges count until four ``clk_scan`` cycles after
+``scan_mode`` rises and again once it has fallen. The last case allows for
+test logic in a netlist. Every change falls on an edge in a zero-delay
+simulation, in RTL and in netlists alike.
 
 Runs
 ----
@@ -154,7 +178,18 @@ on the age of the oldest open query.
      - All updates for 300 cycles, then searches only. Once every engine has
        taken eight searches (an engine may hold ``qry_ready`` at 0 behind the
        update it took beyond a full queue), reads must come every 2.1 cycles
-       or faster while updates are still open.
+       or faster while updates are still open. Then 24 buckets of each owner
+       are updated from all engines in turn, with a search after each update
+       and ``res_ready`` at 30%. They are INSERTs of new keys, into full
+       buckets and over stored keys, and DELETEs that hit and miss, then a
+       second update of some of those buckets. Each update's read on its
+       owner's channel falls inside its entry's life, so the flood's reads
+       in flight at once count busy entries. Every owner must reach 16 and
+       never exceed it, so all entries are busy together and then reused.
+       Last, ``arready`` is held low on every channel for 1.2 us while
+       searches fill the read ports and each owner's table turns over, so
+       that updates woken from behind an older update of their bucket ask
+       for their reads together with updates in entries freed after them.
      - Throughput and the update rate
      - R2
    * - ``latency``
@@ -177,7 +212,11 @@ on the age of the oldest open query.
        offered as each asserts and in the first cycle after. Takes resume
        within 16 cycles and reads wait for the drain. ID and STATUS answer
        during the reset, a MATRIX and a BASE write are acknowledged only
-       after it, the new row is used, and ``STATUS`` reads 0x1.
+       after it, the new row is used, and ``STATUS`` reads 0x1. With the
+       streams quiet, a new BASE and a BASE read issued during a core reset
+       complete after it, and the new BASE is used. A MATRIX write waiting on
+       a core reset and dropped by a register-port reset leaves the old row
+       in use, and ID and STATUS answer meanwhile.
      - Resets
      - R6, R8, S2
    * - ``mem_reset``
@@ -209,6 +248,21 @@ on the age of the oldest open query.
        out.
      - Throughput and the update rate
      - R5
+   * - ``scan_shift``
+     - Three rounds of traffic, quiesce, then scan shift. ``rst_mem_n`` is
+       held, so that no AXI transfer is offered from shifted data, and
+       ``rst_core_n`` stays high, since it also clears the scan side of the
+       clock switch. The register port reads ID back to back, so its outputs
+       move on every ``clk_cfg`` edge. ``clk_scan`` starts at another offset
+       from a core edge in each round. Two entries and exits with 20 to 32
+       shift cycles of random ``scan_in``, four ``clk_scan`` cycles at least
+       around every ``scan_mode`` change. The register port must move on
+       at least four ``clk_scan`` edges of each shift. Then the core and register-port resets, all three released with
+       no new ``div_sync``, a new BASE and matrix, and checked traffic on the
+       testbench's original ``clk_mem`` and ``clk_cfg`` phase. Every AXI and
+       register-port change is judged by event time throughout.
+     - Scan shift, Resets
+     - R9, S3
 
 Running
 -------
@@ -216,12 +270,11 @@ Running
 ``tests/run_bench.sh [BUILD_DIR] [TEST ...]`` builds the testbench with
 Verilator (``--binary --timing``, from ``tb/files.f``, by default in
 ``build/bench``) and runs every test, or those named, with a summary line for
-each. The eleven runs take about 12 s together on this machine, and the build
-about four minutes. A run that is expected to fail stands in ``tb/pending``
+each. The twelve runs take about 12 s together on this machine, and the build
+about three minutes. A run that is expected to fail stands in ``tb/pending``
 with its reason and is counted as skipped. ``tools/bench4.sh TEST [SEED]``
 runs one test in the four-state simulator, where the checks for unknown
-values take effect. ``clk_scan`` stays still in every run, as the interface
-document allows in functional operation.
+values take effect.
 
 The checkers were seen to fail on bad input. A corrupted or missing vector
 file fails every run, and a copy of the top with one fault planted at a time
@@ -230,4 +283,10 @@ stuck ``qry_ready``, a wrong read or write address, corrupted read or write
 data, a false write error, a wrong hash row, ``rready`` low, a valid dropped
 before its ready, a late ``arvalid``, a two-cycle ``cfg_ack``, a handshake
 during reset, an AXI output moving off the ``clk_mem`` edge) failed the run
-that exercises it, in 20 cases out of 20.
+that exercises it, in 20 cases out of 20. The checks of ``scan_shift``, of the
+full in-flight tables and of register accesses during a core reset failed in
+the same way on copies of the RTL with one fault each: an extra
+divided-clock pulse on leaving shift, a scan clock switch that never passes
+``clk_scan``, a wrong age order for one in-flight entry, an update's value
+written into the wrong entry, and a register hand-off that repeats the last
+BASE or MATRIX write. The limit of 16 reads at once failed when set to 15.

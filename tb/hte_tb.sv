@@ -25,6 +25,14 @@ module hte_tb;
   bit     last_mem_edge = 0;
   bit     last_cfg_edge = 0;
 
+  // times of the edges that may move the divided clocks' ports
+  localparam real SCAN_PERIOD_NS = 10.0;
+  realtime mem_edge_time = -1.0;
+  realtime cfg_edge_time = -1.0;
+  realtime scan_edge_time = -1.0;
+  bit      scan_clock_on = 0;
+  int      scan_rises = 0;
+
   // resets and test control
   logic        rst_core_n = 1'b1;
   logic        rst_mem_n = 1'b1;
@@ -224,6 +232,10 @@ module hte_tb;
       last_cfg_edge = cfg_edge;
       mem_edge = divided_running && cycle >= sync_edge + 2 && (cycle - sync_edge) % 2 == 0;
       cfg_edge = divided_running && cycle >= sync_edge + 2 && (cycle - sync_edge - 2) % 4 == 0;
+      if (mem_edge)
+        mem_edge_time = $realtime;
+      if (cfg_edge)
+        cfg_edge_time = $realtime;
       clk_core = 1'b1;
       if (divided_running && cycle >= sync_edge + 2) begin
         clk_mem = mem_edge;
@@ -231,6 +243,19 @@ module hte_tb;
       end
       #(period_ns / 2.0);
       clk_core = 1'b0;
+    end
+  end
+
+  // clk_scan at 100 MHz while a test runs it, rising first as it starts
+  initial begin
+    forever begin
+      wait (scan_clock_on);
+      scan_rises++;
+      scan_edge_time = $realtime;
+      clk_scan = 1'b1;
+      #(SCAN_PERIOD_NS / 2.0);
+      clk_scan = 1'b0;
+      #(SCAN_PERIOD_NS / 2.0);
     end
   end
 
@@ -242,6 +267,7 @@ module hte_tb;
   bit           took [4] = '{default: 0};
   logic         ready_before [4] = '{default: 1'b0};
   bit           reset_before = 0;
+  bit           scan_window = 0;
   bit           result_waiting [4] = '{default: 0};
   logic [129:0] result_last [4] = '{default: '0};
   logic [7:0]   tag_next [4] = '{default: 8'h00};
@@ -284,6 +310,13 @@ module hte_tb;
   longint window_to = -1;
   int     window_reads [4] = '{default: 0};
 
+  // update reads of flood buckets in flight on each owner's channel
+  bit     flood_watch = 0;
+  bit     flood_bucket [logic [31:0]];
+  bit     flood_reads [4][$];
+  int     flood_in_flight [4] = '{default: 0};
+  int     flood_peak [4] = '{default: 0};
+
   // latency probes
   typedef struct {
     int          engine;
@@ -314,6 +347,16 @@ module hte_tb;
     return keys[$urandom_range(keys.size() - 1)];
   endfunction
 
+  // A counter times an odd constant, so INSERT values stay unique and every
+  // bit of the value field toggles, the high bits that cross the crossbar in
+  // the first beat included.
+  function automatic logic [55:0] next_value();
+    logic [55:0] value;
+    value = value_counter * 56'h9E_3779_B97F_4A7D;
+    value_counter++;
+    return value;
+  endfunction
+
   function automatic request_t random_request();
     request_t request;
     int roll;
@@ -323,10 +366,8 @@ module hte_tb;
       request.op = 3'(3 + $urandom_range(4));
     end else if (roll < reserved_percent + update_percent) begin
       request.op = ($urandom_range(99) < delete_percent) ? OP_DELETE : OP_INSERT;
-      if (request.op == OP_INSERT) begin
-        request.value = value_counter;
-        value_counter++;
-      end
+      if (request.op == OP_INSERT)
+        request.value = next_value();
     end else begin
       request.op = OP_SEARCH;
     end
@@ -397,10 +438,8 @@ module hte_tb;
     request.op = op;
     request.key = key;
     request.value = 56'({$urandom, $urandom});
-    if (op == OP_INSERT) begin
-      request.value = value_counter;
-      value_counter++;
-    end
+    if (op == OP_INSERT)
+      request.value = next_value();
     host_queue[engine].push_back(request);
   endfunction
 
@@ -570,7 +609,8 @@ module hte_tb;
         scoreboard.fail("cfg_ack unknown");
       if (cfg_edge && cfg_ack === 1'b1 && cfg_req !== 1'b1)
         scoreboard.fail("cfg_ack while cfg_req is 0");
-      if (divided_running && !last_cfg_edge && (cfg_ack !== cfg_last_ack || cfg_rdata !== cfg_last_rdata))
+      if (divided_running && !last_cfg_edge && !scan_window &&
+          (cfg_ack !== cfg_last_ack || cfg_rdata !== cfg_last_rdata))
         scoreboard.fail($sformatf("register port outputs changed after core edge %0d, which is no clk_cfg edge",
                                   cycle - 1));
     end
@@ -592,15 +632,34 @@ module hte_tb;
         scoreboard.aw(channel, axi_awaddr[channel]);
       if (axi_wvalid[channel] === 1'b1 && axi_wready[channel])
         scoreboard.w(channel, axi_wdata[channel]);
-      if (axi_rvalid[channel] && axi_rready[channel] === 1'b1)
+      if (axi_rvalid[channel] && axi_rready[channel] === 1'b1) begin
         scoreboard.r(channel, axi_rdata[channel], axi_rresp[channel], read_version[channel],
                      read_address[channel]);
+        if (flood_watch && flood_reads[channel].size() > 0 && flood_reads[channel].pop_front())
+          flood_in_flight[channel]--;
+      end
       if (axi_arvalid[channel] === 1'b1 && axi_arready[channel]) begin
         scoreboard.ar(channel, axi_araddr[channel]);
         if (cycle >= window_from && cycle < window_to)
           window_reads[channel]++;
+        if (flood_watch)
+          count_flood_read(channel, axi_araddr[channel]);
       end
     end
+  endfunction
+
+  function automatic void count_flood_read(int channel, logic [31:0] address);
+    bit flood;
+    flood = flood_bucket.exists(address);
+    flood_reads[channel].push_back(flood);
+    if (!flood)
+      return;
+    flood_in_flight[channel]++;
+    if (flood_in_flight[channel] > flood_peak[channel])
+      flood_peak[channel] = flood_in_flight[channel];
+    if (flood_in_flight[channel] > 16)
+      scoreboard.fail($sformatf("owner %0d has %0d updates of different buckets reading at once, at most 16 may be in flight",
+                                channel, flood_in_flight[channel]));
   endfunction
 
   // acceptance edge to the clk_mem edge after which arvalid is 1
@@ -651,6 +710,8 @@ module hte_tb;
   endfunction
 
   function automatic void watch_streams();
+    if (scan_window)
+      return;
     for (int engine = 0; engine < 4; engine++) begin
       took[engine] = 0;
       if (qry_valid[engine] && qry_ready[engine] === 1'b1) begin
@@ -709,19 +770,81 @@ module hte_tb;
       ready_before[engine] = qry_ready[engine];
       if (!qry_valid[engine] || took[engine])
         present(engine);
-      res_ready[engine] = result_ready_percent[engine] >= 100 ||
-                          $urandom_range(99) < result_ready_percent[engine];
+      res_ready[engine] = !scan_window && (result_ready_percent[engine] >= 100 ||
+                                           $urandom_range(99) < result_ready_percent[engine]);
     end
   endfunction
 
   // qry_ready comes from a register, so a new qry_valid must not move it
   function automatic void check_ready_steady();
-    if (rst_core_n !== 1'b1 || reset_before !== 1'b1 || core_up_edges < 3)
+    if (rst_core_n !== 1'b1 || reset_before !== 1'b1 || core_up_edges < 3 || scan_window)
       return;
     for (int engine = 0; engine < 4; engine++)
       if (qry_ready[engine] !== ready_before[engine])
         scoreboard.fail($sformatf("engine %0d qry_ready changed between clock edges", engine));
   endfunction
+
+  // Port changes of the divided domains, judged by the time at which they
+  // happen rather than at core edges, so that a pulse on a wrong core edge or
+  // between edges is seen even while a port is not handshaking. A change may
+  // come on an edge of its domain, on a clk_scan edge while the scan clock may
+  // drive the tree, as its reset pin changes, or as scan_mode or scan_en
+  // change (the netlist's test logic).
+  bit      edge_watch = 0;
+  realtime mem_reset_time = -1.0;
+  realtime cfg_reset_time = -1.0;
+  realtime scan_control_time = -1.0;
+  int      scan_mode_rise_count = -100;
+  int      scan_mode_fall_count = -100;
+  int      shift_changes = 0;
+  int      judged_changes = 0;
+
+  always @(posedge rst_mem_n or negedge rst_mem_n)
+    mem_reset_time = $realtime;
+
+  always @(posedge rst_cfg_n or negedge rst_cfg_n)
+    cfg_reset_time = $realtime;
+
+  always @(posedge scan_mode or negedge scan_mode or posedge scan_en or negedge scan_en)
+    scan_control_time = $realtime;
+
+  // The switch has both clocks settled within four clk_scan cycles of a
+  // scan_mode change, so each clock may move the ports for that long.
+  task automatic judge_change(input string port, input bit memory_side);
+    realtime at;
+    bit scan_allowed;
+    bit core_allowed;
+    bit shifting;
+    at = $realtime;
+    scan_allowed = scan_mode === 1'b1 || scan_rises - scan_mode_fall_count <= 4;
+    core_allowed = scan_mode !== 1'b1 || scan_rises - scan_mode_rise_count < 4;
+    shifting = scan_en === 1'b1;
+    // the other processes of this time step record their edges first
+    #0.001;
+    judged_changes++;
+    if (at == scan_control_time || at == (memory_side ? mem_reset_time : cfg_reset_time))
+      return;
+    if (scan_allowed && at == scan_edge_time) begin
+      if (shifting && !memory_side)
+        shift_changes++;
+      return;
+    end
+    if (core_allowed && at == (memory_side ? mem_edge_time : cfg_edge_time))
+      return;
+    scoreboard.fail($sformatf("%s changed at %0.3f ns, on no %s edge (scan_mode %b)", port, at,
+                              memory_side ? "clk_mem" : "clk_cfg", scan_mode));
+  endtask
+
+  always @(cfg_ack or cfg_rdata)
+    if (edge_watch)
+      judge_change("register port", 0);
+
+  for (genvar channel = 0; channel < 4; channel++) begin : axi_edges
+    always @(axi_arvalid[channel] or axi_araddr[channel] or axi_rready[channel] or axi_awvalid[channel] or
+             axi_awaddr[channel] or axi_wvalid[channel] or axi_wdata[channel] or axi_bready[channel])
+      if (edge_watch)
+        judge_change($sformatf("channel %0d", channel), 1);
+  end
 
   always @(posedge clk_core) begin
     scoreboard.now = cycle;
@@ -853,9 +976,10 @@ module hte_tb;
       address = scoreboard.address_of(key);
       if (scoreboard.writes.exists(address))
         continue;
-      bucket = scoreboard.initial_data.exists(address) ? scoreboard.initial_data[address] : '0;
-      outcome = bucket_apply(OP_INSERT, value_counter, key, bucket);
-      value_counter++;
+      bucket = '0;
+      if (scoreboard.initial_data.exists(address))
+        bucket = scoreboard.initial_data[address];
+      outcome = bucket_apply(OP_INSERT, next_value(), key, bucket);
       if (outcome.written) begin
         bucket = outcome.bucket;
         scoreboard.preload(address, bucket);
@@ -879,7 +1003,11 @@ module hte_tb;
     rst_cfg_n = 1'b1;
     rst_core_n = 1'b1;
     wait_cycles(16);
+    configure(base, vector_matrix);
+  endtask
 
+  // BASE, every hash row, and STATUS cleared
+  task automatic configure(input logic [31:0] base, input bit vector_matrix = 0);
     cfg_expect(REG_ID, ID_VALUE, "ID");
     cfg_set_base(base);
     for (int row = 0; row < 64; row++)
@@ -1029,11 +1157,10 @@ module hte_tb;
       third = key_for_index(index);
       // a used slot with a foreign tag, an empty slot holding the second key,
       // the second key in use, and the first key again in a higher slot
-      bucket[127:0] = make_slot(8'h5A, value_counter, first);
-      bucket[255:128] = make_slot(8'h00, value_counter + 1, second);
-      bucket[383:256] = make_slot(8'h01, value_counter + 2, second);
-      bucket[511:384] = make_slot(8'h80, value_counter + 3, first);
-      value_counter += 4;
+      bucket[127:0] = make_slot(8'h5A, next_value(), first);
+      bucket[255:128] = make_slot(8'h00, next_value(), second);
+      bucket[383:256] = make_slot(8'h01, next_value(), second);
+      bucket[511:384] = make_slot(8'h80, next_value(), first);
       scoreboard.preload(scoreboard.address_of(first), bucket);
       preload_keys.push_back(first);
       preload_keys.push_back(second);
@@ -1125,6 +1252,148 @@ module hte_tb;
     update_percent = 40;
     wait_cycles(2000);
     quiesce();
+
+    for (int engine = 0; engine < 4; engine++)
+      result_ready_percent[engine] = 30;
+    update_flood(24);
+    for (int engine = 0; engine < 4; engine++)
+      result_ready_percent[engine] = 100;
+    quiesce();
+    turnover_stall();
+    quiesce();
+  endtask
+
+  // arready low on every channel while each owner's table turns over, with
+  // searches keeping the read ports busy. Updates that waited behind an
+  // older update of their bucket then ask for their reads together with
+  // updates that took entries freed after them, and must still be served
+  // one at a time.
+  task automatic turnover_stall();
+    logic [63:0] first [4][2];
+    real stall_from;
+    longint start;
+
+    // Twelve updates at every owner, a second update of two of those
+    // buckets from the same engine, two that fill the table and two that
+    // wait for entries to free.
+    for (int number = 0; number < 12; number++)
+      for (int owner = 0; owner < 4; owner++) begin
+        logic [63:0] key;
+        key = fresh_key(owner);
+        if (number < 2)
+          first[owner][number] = key;
+        push((owner + number) % 4, OP_INSERT, key);
+      end
+    for (int number = 0; number < 2; number++)
+      for (int owner = 0; owner < 4; owner++)
+        push((owner + number) % 4, OP_DELETE, first[owner][number]);
+    for (int number = 0; number < 4; number++)
+      for (int owner = 0; owner < 4; owner++)
+        push((owner + number + 2) % 4, OP_INSERT, fresh_key(owner));
+    steady_traffic(0, 0);
+    wait_cycles(500);
+
+    stall_from = $realtime;
+    for (int channel = 0; channel < 4; channel++) begin
+      memory_control[channel].ar_stall_from_ns = stall_from;
+      memory_control[channel].ar_stall_to_ns = stall_from + 1200.0;
+    end
+    start = cycle;
+    while ($realtime < stall_from + 1500.0 && cycle - start < 5000)
+      @(posedge clk_core);
+    traffic(0);
+    wait_idle();
+  endtask
+
+  // a key of a bucket of owner that no test has used, marked as a flood bucket
+  function automatic logic [63:0] fresh_key(int owner);
+    logic [63:0] key;
+    logic [31:0] address;
+    do begin
+      key = key_for_index(index_for_owner(owner));
+      address = scoreboard.address_of(key);
+    end while (flood_bucket.exists(address) || scoreboard.initial_data.exists(address) ||
+               scoreboard.writes.exists(address));
+    flood_bucket[address] = 1;
+    return key;
+  endfunction
+
+  // A slot of a key that is not in the flood
+  function automatic logic [127:0] foreign_slot();
+    return make_slot(8'(1 + $urandom_range(254)), next_value(), random_key());
+  endfunction
+
+  // More than sixteen updates of distinct buckets at every owner at once,
+  // with searches in between. The read of an update's bucket on its owner's
+  // channel falls inside the life of its in-flight entry, so the flood reads
+  // in flight together count entries that are busy together, and all sixteen
+  // of each owner must be seen busy at once before they are reused.
+  task automatic update_flood(input int buckets);
+    logic [63:0] keys [4][$];
+    int          kinds [4][$];
+    longint      start;
+
+    for (int channel = 0; channel < 4; channel++) begin
+      flood_reads[channel].delete();
+      flood_in_flight[channel] = 0;
+      flood_peak[channel] = 0;
+    end
+    for (int owner = 0; owner < 4; owner++)
+      for (int number = 0; number < buckets; number++) begin
+        logic [63:0] key;
+        logic [31:0] address;
+        bucket_t bucket;
+        key = fresh_key(owner);
+        address = scoreboard.address_of(key);
+        keys[owner].push_back(key);
+        kinds[owner].push_back(number % 6);
+        bucket = '0;
+        case (number % 6)
+          // the key stored, to be deleted (1) or replaced (3)
+          1, 3: begin
+            bucket[127:0] = foreign_slot();
+            bucket[128*(1 + number % 3) +: 128] = make_slot(8'h01, next_value(), key);
+          end
+          // full of other keys, so the INSERT returns FULL
+          2: for (int slot = 0; slot < 4; slot++)
+            bucket[128*slot +: 128] = foreign_slot();
+          default: ;
+        endcase
+        if (bucket != '0)
+          scoreboard.preload(address, bucket);
+      end
+
+    // One update of each owner from every engine in turn, a search after
+    // each. A second update of a bucket would wait in its own entry without
+    // a read, so the DELETEs that follow INSERTs (kind 4) come last.
+    for (int number = 0; number < buckets; number++)
+      for (int owner = 0; owner < 4; owner++) begin
+        int engine;
+        engine = (owner + number) % 4;
+        case (kinds[owner][number])
+          1, 5:    push(engine, OP_DELETE, keys[owner][number]);
+          default: push(engine, OP_INSERT, keys[owner][number]);
+        endcase
+        push(engine, OP_SEARCH, random_key());
+      end
+    for (int number = 0; number < buckets; number++)
+      for (int owner = 0; owner < 4; owner++)
+        if (kinds[owner][number] == 4)
+          push((owner + number + 1) % 4, OP_DELETE, keys[owner][number]);
+
+    flood_watch = 1;
+    start = cycle;
+    while ((host_queue[0].size() + host_queue[1].size() + host_queue[2].size() + host_queue[3].size() > 0 ||
+            scoreboard.open_queries() > 0) && cycle - start < 20000)
+      @(posedge clk_core);
+    flood_watch = 0;
+    for (int owner = 0; owner < 4; owner++) begin
+      $display("owner %0d: at most %0d flood updates reading at once, in %0d cycles", owner, flood_peak[owner],
+               cycle - start);
+      if (flood_peak[owner] < 16)
+        scoreboard.fail($sformatf("owner %0d never had all 16 in-flight entries busy at once (at most %0d)", owner,
+                                  flood_peak[owner]));
+    end
   endtask
 
   // acceptance to arvalid on an idle block, every kind, both clk_mem phases
@@ -1323,6 +1592,8 @@ module hte_tb;
     longint base_ack;
     longint row_ack;
     int row;
+    logic [31:0] other_base;
+    logic [23:0] new_row;
     base = random_base();
     bring_up(base);
     fill_pool(512);
@@ -1377,6 +1648,84 @@ module hte_tb;
     cfg_write(REG_STATUS, 32'h1);
     cfg_expect(REG_STATUS, 32'h0, "STATUS cleared");
     scoreboard.rewrite_unknown(0);
+    wait_cycles(1000);
+    quiesce();
+
+    // A new BASE written while the core reset holds, with the streams
+    // quiet, is acknowledged after the reset and used from then on.
+    other_base = random_base();
+    assert_core_reset();
+    fork
+      begin
+        wait_cycles(8);
+        cfg_write(REG_BASE, other_base);
+        base_ack = cfg_ack_cycle;
+      end
+      begin
+        wait_cycles(100);
+        release_core_reset(release_cycle);
+      end
+    join
+    if (base_ack < release_cycle)
+      scoreboard.fail($sformatf("BASE write acknowledged at cycle %0d, during the core reset", base_ack));
+    scoreboard.set_base(other_base);
+    cfg_expect(REG_STATUS, 32'h1, "STATUS after a core reset with the streams quiet");
+
+    // a BASE read waits for the end of the core reset too
+    assert_core_reset();
+    fork
+      begin
+        wait_cycles(8);
+        cfg_expect(REG_BASE, {other_base[31:6], 6'b0}, "BASE read during a core reset");
+        base_ack = cfg_ack_cycle;
+      end
+      begin
+        wait_cycles(60);
+        release_core_reset(release_cycle);
+      end
+    join
+    if (base_ack < release_cycle)
+      scoreboard.fail($sformatf("BASE read acknowledged at cycle %0d, during the core reset", base_ack));
+
+    // A MATRIX write that waits for the core reset and is dropped by a
+    // register-port reset never takes effect, so the old row stays in use.
+    row = free_row(1);
+    new_row = scoreboard.matrix[row] ^ 24'(1 + $urandom_range(24'hFF_FFFE));
+    assert_core_reset();
+    wait_cycles(8);
+    @(posedge clk_cfg);
+    #(period_ns / 4.0);
+    cfg_req = 1'b1;
+    cfg_we = 1'b1;
+    cfg_addr = REG_MATRIX + 16'(row * 4);
+    cfg_wdata = {8'h00, new_row};
+    repeat (12) begin
+      @(posedge clk_cfg);
+      if (cfg_ack === 1'b1)
+        scoreboard.fail("MATRIX write acknowledged during the core reset");
+    end
+    @(posedge clk_core);
+    #(period_ns * 0.35);
+    rst_cfg_n = 1'b0;
+    cfg_req = 1'b0;
+    wait_cycles(40);
+    #(period_ns * 0.35);
+    rst_cfg_n = 1'b1;
+    cfg_expect(REG_ID, ID_VALUE, "ID during a core reset, after a register-port reset");
+    cfg_access(1'b0, REG_STATUS, '0, value);
+    if (rst_core_n !== 1'b0)
+      scoreboard.fail("ID and STATUS were not answered during the core reset");
+    release_core_reset(release_cycle);
+    wait_cycles(40);
+    for (int engine = 0; engine < 4; engine++) begin
+      repeat (3)
+        push(engine, OP_SEARCH, random_key() | (64'd1 << row));
+      push(engine, OP_INSERT, random_key() | (64'd1 << row));
+    end
+    wait_idle();
+    cfg_write(REG_STATUS, 32'hFFFF_FFFF);
+    cfg_expect(REG_STATUS, 32'h0, "STATUS cleared after the register-port reset");
+    steady_traffic(3, 70);
     wait_cycles(1000);
     quiesce();
   endtask
@@ -1676,6 +2025,111 @@ module hte_tb;
     quiesce();
   endtask
 
+  // scan_mode, scan_en and scan_in change in the middle of a clk_scan low phase
+  task automatic scan_cycles(input int count);
+    repeat (count)
+      @(negedge clk_scan);
+    #(SCAN_PERIOD_NS / 4.0);
+  endtask
+
+  // one entry into scan shift and one exit, four clk_scan cycles at least
+  // between changes of scan_mode
+  task automatic scan_shift_once(input int shift_cycles);
+    scan_cycles(1);
+    scan_mode = 1'b1;
+    scan_mode_rise_count = scan_rises;
+    scan_cycles(5);
+    scan_en = 1'b1;
+    shift_changes = 0;
+    repeat (shift_cycles) begin
+      scan_in = 16'($urandom);
+      scan_cycles(1);
+    end
+    scan_en = 1'b0;
+    $display("cycle %0d: %0d clk_scan cycles of shift, the register port moved on %0d of them", cycle,
+             shift_cycles, shift_changes);
+    if (shift_changes < 4)
+      scoreboard.fail($sformatf("the register port moved on %0d of %0d clk_scan edges in shift, so clk_scan hardly reached it",
+                                shift_changes, shift_cycles));
+    scan_cycles(5);
+    scan_mode = 1'b0;
+    scan_mode_fall_count = scan_rises;
+    scan_cycles(6);
+  endtask
+
+  // Scan shift with the streams quiet. The memory side is held in reset
+  // so that no AXI transfer is offered while registers hold shifted data.
+  // rst_core_n stays high, because the core reset also holds the scan side
+  // of the clock switch. The register port reads ID back to back, so its
+  // outputs move on every clk_cfg edge, also as the clocks switch. The
+  // resets follow with no new div_sync.
+  task automatic scan_window_round(input int round);
+    real offsets [3];
+    offsets = '{0.101, 0.307, 0.523};
+    @(posedge clk_core);
+    #(period_ns * 0.6);
+    rst_mem_n = 1'b0;
+    scoreboard.memory_reset_begin();
+    scan_window = 1;
+    for (int engine = 0; engine < 4; engine++)
+      result_waiting[engine] = 0;
+    wait_cycles(24);
+
+    @(posedge clk_cfg);
+    #(period_ns / 4.0);
+    cfg_req = 1'b1;
+    cfg_we = 1'b0;
+    cfg_addr = REG_ID;
+    wait_cycles(40);
+
+    // clk_scan starts at another offset from a core edge in every round
+    @(posedge clk_core);
+    #(offsets[round % 3]);
+    scan_clock_on = 1;
+    scan_cycles(6);
+    scan_shift_once(20 + 6 * round);
+    scan_shift_once(31 - 5 * round);
+    scan_clock_on = 0;
+    wait_cycles(80);
+
+    @(posedge clk_core);
+    #(period_ns * 0.6);
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    cfg_req = 1'b0;
+    scoreboard.core_reset();
+    wait_cycles(48);
+    @(posedge clk_core);
+    #(period_ns * 0.6);
+    rst_core_n = 1'b1;
+    rst_mem_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    scan_window = 0;
+    scoreboard.memory_reset_end();
+    wait_cycles(16);
+  endtask
+
+  // R9 and S3 from the ports: scan shift in mid-operation, then resets and a
+  // new configuration with the divider phase that the first div_sync set
+  task automatic test_scan_shift();
+    bring_up(random_base());
+    edge_watch = 1;
+    fill_pool(512);
+    preload_pool();
+    for (int round = 0; round < 3; round++) begin
+      steady_traffic(5, 70);
+      wait_cycles(1200);
+      quiesce();
+      scan_window_round(round);
+      // shift may have changed every register on a chain, BASE and MATRIX included
+      configure(random_base());
+    end
+    steady_traffic(5, 70);
+    wait_cycles(1500);
+    quiesce();
+    $display("%0d changes of the AXI and register ports judged against their clock edges", judged_changes);
+  endtask
+
   // ------------------------------------------------------------------
   // Run control
 
@@ -1726,6 +2180,7 @@ module hte_tb;
       "cfg_reset":    test_cfg_reset();
       "axi_errors":   test_axi_errors();
       "write_stall":  test_write_stall();
+      "scan_shift":   test_scan_shift();
       default:        scoreboard.fail($sformatf("unknown test '%s'", test_name));
     endcase
     // a failed read may have been a reserved op's, which answers ERROR anyway

@@ -136,8 +136,13 @@ package hte_tb_pkg;
     bucket_t data [logic [31:0]];
     int      version [logic [31:0]];
 
+    // Wide lookups use an if, not ?:, throughout the testbench. A simulator
+    // may evaluate both arms of ?: and so add the missing entry, holding the
+    // array's default value, which is random under random initialization.
     function bucket_t read(logic [31:0] address);
-      return data.exists(address) ? data[address] : '0;
+      if (data.exists(address))
+        return data[address];
+      return '0;
     endfunction
 
     function int version_of(logic [31:0] address);
@@ -556,7 +561,7 @@ package hte_tb_pkg;
       handle = {channel[1:0], address};
       number = write_count.exists(handle) ? write_count[handle] + 1 : 1;
       write_count[handle] = number;
-      if (number > writes[address].size()) begin
+      if (!writes.exists(address) || number > writes[address].size()) begin
         record.data = data;
         record.claimed = 0;
         record.written = 4'b0;
@@ -876,7 +881,9 @@ package hte_tb_pkg;
     // content each replica must hold once every write has been answered
     function bucket_t expected_content(int channel, logic [31:0] address);
       bucket_t content;
-      content = initial_data.exists(address) ? initial_data[address] : '0;
+      content = '0;
+      if (initial_data.exists(address))
+        content = initial_data[address];
       if (writes.exists(address))
         for (int number = 0; number < writes[address].size(); number++)
           if (!writes[address][number].failed[channel])

@@ -21,6 +21,7 @@ runs=(
   "+test=cfg_reset"
   "+test=axi_errors"
   "+test=write_stall"
+  "+test=scan_shift"
 )
 if [ $# -gt 0 ]; then
   selected=()
