@@ -97,7 +97,8 @@ so.
      - The phase counter, start flag and gate enables run on ``clk_core``
        ahead of the glitch-free scan clock switch and stay off the chains.
      - Four-state clocks test: entry to and exit from shift, both divided
-       clocks rise on the selected edge with no runt pulse
+       clocks rise on the selected edge with no runt pulse; ``scan_shift``,
+       which checks the phase from the ports after shift
    * - R10
      - AXI error responses had no path. A failed read was modified and
        written into three good replicas, and a failed write was never
@@ -151,7 +152,7 @@ so.
      - serious
      - The gates' test enable follows the switch's synchronized selects and
        changes only while the switch has both clocks stopped.
-     - Four-state clocks test, exit from shift
+     - Four-state clocks test, exit from shift, and ``scan_shift``
    * - S4
      - The top's drop analysis seemed to leave out the four engines' current.
      - moderate
