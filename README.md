@@ -33,8 +33,7 @@ the runs that the table names (records in `runs/`).
   input port buffers and its record row (`signoff/pending`); the top's
   sign-off; 43 to 61 ps of setup at the top after routing (run t05), on
   the write acknowledgement between the outer engines (since registered in
-  the RTL) and the raw core reset's path to engine 3; the top's mutant
-  score (25 of 30 caught, 26 needed); the size against the planned cell
+  the RTL) and the raw core reset's path to engine 3; the size against the planned cell
   counts; the project's own checks of skew, insertion delay and crossing
   skew at the top, and flat timing across the levels, which are not
   written yet. The RTL is not frozen.
@@ -58,7 +57,7 @@ Targets and results
 | Routing layers | engine M6 with a third of M6 left, top M7 | engine bands 34.2% of M6; top to M7 | e01, t05 |
 | Static IR drop | 1% engine, 2% top | engine 0.49% | e04 |
 | DRC, LVS | clean | engine clean | e04 |
-| Mutants | 26 of 30, 14 of 20 control | engine 26 of 30 and 19 of 20; top 25 of 30 and 18 of 20 | signoff `mutants` |
+| Mutants | 26 of 30, 14 of 20 control | engine 26 of 30 and 19 of 20; top 28 of 30 and 20 of 20 | signoff `mutants` |
 | Coverage | 90% lines and branches | 100% and 100% | e04 |
 | Cells | 26,000 an engine, 14,000 top, 118,000 in all | 51,734 an engine and 32,808 top synthesized; 58,635 an engine and 95,110 top placed | e01, e04, t05 |
 
