@@ -24,19 +24,20 @@ the runs that the table names (records in `runs/`).
 
 - Closed: the specification, interface and review table; the protocol
   models; the full RTL of both levels with the remote-update queue depth set
-  from the first synthesis; the self-checking testbench (eleven runs, all
+  from the first synthesis; the self-checking testbench (twelve runs, all
   passing, `read_interval_cycles` 2.00); constraints of both levels in both
   modes; the flow of both levels to GDS; the engine's first full sign-off
   (run e04), whose slack, clocks, DRC, LVS, IR drop, coverage and mutant
   checks pass.
-- Open: the engine's gate-level simulation from random start states, its
+- Open: the engine's gate-level simulation, whose failure from random
+  start states was traced to the testbench and fixed but not run again, its
   input port buffers and its record row (`signoff/pending`); the top's
-  sign-off; 43 to 61 ps of setup at the top after routing (run t05), on
-  the write acknowledgement between the outer engines (since registered in
-  the RTL) and the raw core reset's path to engine 3; the size against the planned cell
-  counts; the project's own checks of skew, insertion delay and crossing
-  skew at the top, and flat timing across the levels, which are not
-  written yet. The RTL is not frozen.
+  sign-off; up to 61 ps of setup at the top after routing (run t05), on the
+  write acknowledgement between the outer engines (since registered in the
+  RTL) and the raw core reset's path to engine 3; the size against the
+  planned cell counts; the project's own checks of skew, insertion delay
+  and crossing skew at the top, and flat timing across the levels, which
+  are not written yet. The RTL is not frozen.
 
 Targets and results
 -------------------
