@@ -119,3 +119,58 @@ this file.
      - 0 (router)
      - 103,471 placed
      - 111,022 with SRAMs
+   * - t05
+     - 2026-12-20
+     - hte_top
+     - final database (scratch)
+     - -60.7
+     - -0.07
+     - +9.1 (FF)
+     - 223 tracks over the adjusted capacity, 0 over the tracks
+     - 0 (router)
+     - 95,110 placed
+     - 110,253 with SRAMs
+   * - t06
+     - 2026-12-20
+     - hte_top
+     - final database (scratch)
+     - -2.5
+     - -0.003
+     - +7.9 (FF)
+     - 359 tracks over the adjusted capacity, 0 over the tracks
+     - 0 (router)
+     - 95,785 placed
+     - 110,527 with SRAMs
+   * - t07
+     - 2026-12-20
+     - hte_top
+     - final database (scratch)
+     - +31.7
+     - 0
+     - +9.8 (FF)
+     - 306 tracks over the adjusted capacity, 0 over the tracks
+     - 0 (router)
+     - 95,670 placed
+     - 111,096 with SRAMs
+   * - t08
+     - 2026-12-20
+     - hte_top
+     - final database (scratch)
+     - +45.9
+     - 0
+     - +9.5 (FF)
+     - 334 tracks over the adjusted capacity, 0 over the tracks
+     - 0 (router)
+     - 98,041 placed
+     - 110,957 with SRAMs
+   * - t09
+     - 2026-12-20
+     - hte_top
+     - final database and GDS
+     - +28.3
+     - 0
+     - +8.3 (FF)
+     - 291 tracks over the adjusted capacity, 0 over the tracks
+     - 0 (router)
+     - 96,651 placed
+     - 110,920 with SRAMs

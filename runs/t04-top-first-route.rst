@@ -104,3 +104,35 @@ and M7 at about 30 ps a stage, and the engine's own gate adds 101 ps::
 Not checked here: the per-domain skew at registers alone (the figures
 above count the engines' and SRAMs' pins), the crossing-skew limit between
 ``clk_core`` and the divided clocks, and flat timing through the engines.
+
+Sign-off
+--------
+
+The full sign-off of t04 (``signoff run signoff/hte_top.toml -j 4``)
+passed lock, size, design, placement, grid, crossings, parasitics,
+corners, bench, coverage, power, LVS and routing, and failed these::
+
+    FAIL  structure    constant_output: 48 constant outputs ... axi0_araddr[0] ...
+                       unread_input: 10 unread inputs ... axi0_bresp[0], axi0_rresp[0] ...
+    FAIL  equiv        macros: 16 of 7104 macro inputs differ from the synthesised netlist: u_engine3/scan_in[0] ...
+    FAIL  rtl          macros: 16 of 7104 macro inputs differ from the RTL: u_engine3/scan_in[0] ...
+    FAIL  electrical   port_buffers: 99 ports meet logic with no buffer or pad between: axi0_araddr[23] ...
+    FAIL  slack        setup/func/SS: -0.12253 ns, u_engine0/xres_out_data[22] to u_engine3/xres_in_data[22]
+                       output_setup/func/SS: -0.10396 ns, rst_core_n to res3_valid
+                       hold/func/FF: -0.009735 ns, qry3_data[98] to u_engine3/qry_data[98]
+                       setup/shift/SS: -0.41167 ns, div_sync to u_clocks.cfg_phase$_SDFF_PP0_/D
+                       hold/shift/SS: -0.039168 ns, qry3_data[98] to u_engine3/qry_data[98]
+    FAIL  ir           drop/VDD: 2.639 % (at most 2), drop/VSS: 3.6439 % (at most 2)
+
+Sign-off's setup figure at SS (-122.5 ps) is 10 ps worse than the flow's
+own (-112.2 ps). The functional slack and the port buffers are the flow's
+to mend, which t05 to t09 do. The constant and unread AXI bits, the engines'
+scan inputs, the shift-mode path from ``div_sync`` and the static drop at
+the SRAMs are listed in ``signoff/pending`` with their causes. The RTL of
+the crossbar changed while this run was going, so its figures belong to
+the RTL of t03.
+
+After 65 minutes the DRC windows (23 of them done), the timing audits of
+both modes at SS, gate-level simulation, mutants and the levels check had
+not reported, so this record has no verdict. The run writes it to
+``build/signoff/hte_top/report.json``.

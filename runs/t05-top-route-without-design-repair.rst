@@ -28,8 +28,8 @@ the top::
 The acknowledgement leaves engine 3 322.6 ps after its clock pin, which
 holds the engine's own tree, and then passes 24 BUFx12f repeaters, one every
 20 um or so, at 22 to 35 ps each: 595 ps for about 450 um. Fewer repeaters
-would cross faster on M6, so the next run takes these chains out before
-global routing and has the repair on global routes place them again.
+would cross faster on M6, so t06 takes these chains out before global
+routing and buffers them again.
 
 ===============================  ====================  ====================
 Figure                           t04                   t05

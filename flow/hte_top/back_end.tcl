@@ -289,3 +289,75 @@ proc repeaters_on {net_names} {
   }
   return [lsort -unique $names]
 }
+
+# A buffer between a net's driver and the rest of it, or between a port and
+# its net, placed at the given location
+proc split_net {net side name master x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block "${name}_net"]
+  if {$side eq "port_in"} {
+    set bterm [lindex [$net getBTerms] 0]
+    $bterm disconnect
+    $bterm connect $new_net
+    [$inst findITerm A] connect $new_net
+    [$inst findITerm Y] connect $net
+  } elseif {$side eq "port_out"} {
+    set bterm [lindex [$net getBTerms] 0]
+    $bterm disconnect
+    $bterm connect $new_net
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $new_net
+  } else {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $new_net
+  }
+  return $inst
+}
+
+# Signal ports whose net meets a pin other than a buffer's, each given a
+# buffer of its own at the port
+proc buffer_bare_ports {master skip} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [matches_any [$bterm getName] $skip]} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set side [expr {[$bterm getIoType] eq "INPUT" ? "port_in" : "port_out"}]
+    split_net $net $side "port_buffer_[incr count]" $master $x $y
+  }
+  return $count
+}

@@ -32,6 +32,9 @@ set fast_pins {u_engine*/ack_out_* u_engine*/ack_in_*}
 # of 30 um took 17,792 nets up, crowded M4 and made the crossbar slower.
 set long_net_length 60
 set long_net_layers M4-M7
+set port_buffer_cell BUFx4f_ASAP7_75t_R
+set unbuffered_ports {clk_core clk_scan}
+set scan_clock_gate u_clocks.u_switch.u_scan_gate.u_cell
 set fill_cells {}
 foreach vt {R L} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -40,6 +43,17 @@ foreach vt {R L} {
 }
 
 load_top_stage clock $corners
+
+# Ports and the scan side of the clock switch
+# Every switching port gets a buffer, and the scan clock gate, which the
+# tree leaves alone because it is held still in functional mode, gets one
+# beside it to drive its wire to the switch's OR cell.
+set port_buffer [[ord::get_db] findMaster $port_buffer_cell]
+puts "route: [buffer_bare_ports $port_buffer $unbuffered_ports] port buffers"
+set scan_gate [[ord::get_db_block] findInst $scan_clock_gate]
+lassign [inst_center $scan_gate] x y
+split_net [[$scan_gate findITerm GCLK] getNet] load scan_clock_buffer $port_buffer $x $y
+detailed_placement
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layer_low-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
 set fast_nets [fast_net_names $fast_ports $fast_pins]
@@ -57,13 +71,15 @@ stage_hook top_estimates
 
 # The acknowledgements' repeaters stood every 20 um or so, a chain of 24
 # cells and 595 ps across the die (run t05). They are taken out and the
-# chains buffered again for their upper layers.
+# chains buffered again for their upper layers, for slew first, since the
+# valid lines have slack and setup repair alone left them unbuffered.
 set chain_buffers [repeaters_on [fast_net_names {} $fast_pins]]
 puts "route: [llength $chain_buffers] repeaters taken off the acknowledgements"
 if {[llength $chain_buffers]} {
   remove_buffers {*}$chain_buffers
 }
 estimate_parasitics -placement
+repair_design
 repair_timing -setup
 detailed_placement
 
@@ -77,8 +93,8 @@ write_corner_summary global_route $corners
 
 # Repair on global routes
 # No repair of slew and load here: its buffers on global routes took the
-# worst slack from -78 to -140 ps through detours (run t04), and the repair
-# after detailed routing mends limits.
+# worst slack from -78 to -140 ps through detours (run t04). It runs once
+# on the estimates above instead.
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
@@ -99,8 +115,5 @@ detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer $min_lay
   -top_routing_layer $max_layer -verbose 1
 write_antenna_report route_antennas.rpt
 
-# Timing repair on extracted wires, which also routes late long nets again
-# on faster layers
 stage_hook top_route
-write_antenna_report route_antennas_repaired.rpt
 save_stage route
