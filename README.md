@@ -32,10 +32,9 @@ the runs that the table names (records in `runs/`).
 - Open: the engine's gate-level simulation, whose failure from random
   start states was traced to the testbench and fixed but not run again, its
   input port buffers and its record row (`signoff/pending`); the top's
-  sign-off; up to 61 ps of setup at the top after routing (run t05), on the
-  write acknowledgement between the outer engines (since registered in the
-  RTL) and the raw core reset's path to engine 3; the size against the
-  planned cell counts; the project's own checks of skew, insertion delay
+  sign-off, whose first run on an earlier layout (t04) failed on slack,
+  IR drop, structure and port buffers (`signoff/pending`); the size against
+  the planned cell counts; the project's own checks of skew, insertion delay
   and crossing skew at the top, and flat timing across the levels, which
   are not written yet. The RTL is not frozen.
 
@@ -45,22 +44,22 @@ Targets and results
 | Target | Bound | Measured | Run |
 |---|---|---|---|
 | Clock at SS, engine | 888.9 ps, setup and hold | setup +16.5 ps at SS, hold +6.4 ps at FF (sign-off) | e04 |
-| Clock at SS, top | 888.9 ps, setup and hold | setup -60.7 ps at SS (2 ends), hold +9.1 ps at FF (flow, routed) | t05 |
+| Clock at SS, top | 888.9 ps, setup and hold | setup +28.3 ps at SS, hold +8.3 ps at FF (flow, routed; not signed off) | t09 |
 | Throughput | `read_interval_cycles` at most 2.0 | 2.00 | bench `workload` |
 | Key to AR latency | at most 8 core cycles | search 3 or 4, update 6 or 7 | bench `latency` |
 | Port budgets, uncertainty, drivers, loads | the specification's | met in the constraints; `sdc` passes on the engine | e04, `--early` |
-| Skew in each domain | 100 ps | engine 11.5 ps; top `clk_mem` 96.9 ps, `clk_cfg` 78.2 ps (flow) | e04, t05 |
-| Insertion delay | 600 ps, 700 ps divided | engine 175 ps; top `clk_core` up to 540.8 ps, `clk_mem` up to 539.9 ps (flow) | e04, t05 |
+| Skew in each domain | 100 ps | engine 11.5 ps; top `clk_core` 99.4 ps, `clk_mem` 104.7 ps, `clk_cfg` 74.0 ps (flow, with 5% derates) | e04, t09 |
+| Insertion delay | 600 ps, 700 ps divided | engine 175 ps; top `clk_core` up to 513 ps, `clk_mem` up to 518 ps, `clk_cfg` up to 499 ps (flow) | e04, t09 |
 | clk_core against a divided clock at crossing pairs | 80 ps | not measured yet | |
 | SLVT share | at most 25% | 0% at both levels (placed) | e01, t03 |
 | Utilization | 52% | engine 51.9% at placement, 56.2% routed; top 41.1% at placement | e01, e04, t03 |
 | Channels between engines | at most 12 um | met (floorplan check) | t03 |
 | Routing layers | engine M6 with a third of M6 left, top M7 | engine bands 34.2% of M6; top to M7 | e01, t05 |
-| Static IR drop | 1% engine, 2% top | engine 0.49% | e04 |
+| Static IR drop | 1% engine, 2% top | engine 0.49%; top 2.64% VDD and 3.64% VSS at the pending-request SRAMs | e04, t04 |
 | DRC, LVS | clean | engine clean | e04 |
 | Mutants | 26 of 30, 14 of 20 control | engine 26 of 30 and 19 of 20; top 28 of 30 and 20 of 20 | signoff `mutants` |
 | Coverage | 90% lines and branches | 100% and 100% | e04 |
-| Cells | 26,000 an engine, 14,000 top, 118,000 in all | 51,734 an engine and 32,808 top synthesized; 58,635 an engine and 95,110 top placed | e01, e04, t05 |
+| Cells | 26,000 an engine, 14,000 top, 118,000 in all | 51,734 an engine and 32,808 top synthesized; 58,635 an engine and 96,651 top placed | e01, e04, t09 |
 
 Building and testing
 --------------------
