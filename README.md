@@ -72,7 +72,9 @@ It needs the sign-off command `signoff`, the open tools OpenROAD, Yosys,
 Verilator and KLayout with the ASAP7 platform of OpenROAD-flow-scripts, and
 the team's synthesis, layout, simulation and equivalence tools, which
 `tools/README.rst` lists with their versions and the step that each runs.
-`.ci/run` installs the system packages that the checks use.
+`.ci/run` installs the system packages that the checks use. A run takes
+about 40 minutes on 15 cores, twice the 20 minutes aimed at: the top's
+mutants take 16 of them and the engine's `--early` run 10.
 
 Other targets:
 
