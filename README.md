@@ -19,7 +19,7 @@ the south edge.*
 Status
 ------
 
-Nothing is signed off yet. The figures below come from commit COMMIT_PLACEHOLDER and
+Nothing is signed off yet. The figures below come from commit 7c94103 and
 the runs that the table names (records in `runs/`).
 
 - Closed: the specification, interface and review table; the protocol
