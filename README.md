@@ -57,7 +57,7 @@ Targets and results
 | Routing layers | engine M6 with a third of M6 left, top M7 | engine bands 34.2% of M6; top to M7 | e01, t05 |
 | Static IR drop | 1% engine, 2% top | engine 0.49%; top 2.64% VDD and 3.64% VSS at the pending-request SRAMs | e04, t04 |
 | DRC, LVS | clean | engine clean | e04 |
-| Mutants | 26 of 30, 14 of 20 control | engine 26 of 30 and 19 of 20; top 28 of 30 and 20 of 20 | signoff `mutants` |
+| Mutants | 26 of 30, 14 of 20 control | engine 28 of 30 and 19 of 20; top 28 of 30 and 20 of 20 | signoff `mutants`, CI |
 | Coverage | 90% lines and branches | 100% and 100% | e04 |
 | Cells | 26,000 an engine, 14,000 top, 118,000 in all | 51,734 an engine and 32,808 top synthesized; 58,635 an engine and 96,651 top placed | e01, e04, t09 |
 
