@@ -29,9 +29,10 @@ the runs that the table names (records in `runs/`).
   modes; the flow of both levels to GDS; the engine's first full sign-off
   (run e04), whose slack, clocks, DRC, LVS, IR drop, coverage and mutant
   checks pass.
-- Open: the engine's gate-level simulation, whose failure from random
-  start states was traced to the testbench and fixed but not run again, its
-  input port buffers and its record row (`signoff/pending`); the top's
+- Open: the engine's gate-level simulation, where 23 of 24 items pass
+  once a testbench fault was fixed and the scan shift run on the final
+  netlist still trips a crossbar assertion, its input port buffers and its
+  record row (`signoff/pending`); the top's
   sign-off, whose first run on an earlier layout (t04) failed on slack,
   IR drop, structure and port buffers (`signoff/pending`); the size against
   the planned cell counts; the project's own checks of skew, insertion delay
