@@ -21,6 +21,9 @@ their phase through ``div_sync``.
   same phase, which the chip's quarter-rate management fabric already has.
 - Hold ``scan_mode`` at each value for at least four ``clk_scan`` cycles, and
   keep ``clk_scan`` low or running when it is not used.
+- Keep ``rst_core_n`` high during scan shift. The core reset also clears the
+  scan side of the clock switch, so while it is held no clock reaches the
+  scan registers.
 - Keep ``clk_core`` running during scan shift. The divider phase lives in
   registers that run on ``clk_core`` and are not on the chains, and it is
   lost if ``clk_core`` stops.
