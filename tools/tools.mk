@@ -38,6 +38,18 @@ define layout
 	  || { tail -30 $(BUILD)/$(1)/$(2)$(3:%=_%).log; exit 1; }
 endef
 
+# $(call flat_timing,LEVEL,MODE,CORNER): one session of the flat timing
+# check. A session that fails leaves no dump, and the evaluation fails that.
+define flat_timing
+	@echo "flat timing $(1) $(2) $(3): laypnr, log $(FLAT_DIR)/$(1)_$(2)_$(3).log"
+	@rm -f $(FLAT_DIR)/$(1)_$(2)_$(3).txt
+	@LEVEL=$(1) MODE=$(2) CORNER=$(3) LIBS="$(FLAT_LIBS_$(3))" NETLISTS="$(FLAT_NETLISTS_$(1))" \
+	SPEF=$(BUILD)/$(1)/final.spef BLOCK_SPEFS="$(FLAT_BLOCK_SPEFS_$(1))" SDC=constraints/$(1)_$(2).sdc \
+	DUMP=$(FLAT_DIR)/$(1)_$(2)_$(3).txt \
+	$(LAYPNR) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2)_$(3).log 2>&1 \
+	  || tail -20 $(FLAT_DIR)/$(1)_$(2)_$(3).log
+endef
+
 # $(call check_run,LEVEL): fails on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or an unconnected supply
 check_run_command = python3 tools/check_run.py --level $(1) --results $(BUILD)/$(1) \
