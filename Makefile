@@ -7,7 +7,7 @@ THREADS := 4
 .PHONY: all synth floorplan place views clock route final signoff-engine pictures check-floorplan check-floorplan-fails \
   check-runs equivalence ci-flow ci clean-flow hte_engine hte_top FORCE \
   model bench bench4 check-clocks check-reset-x check-reset-x-netlist check-scan check-vt check-vt-fails readme-picture \
-  top-clock top-route top-final signoff-top
+  top-clock top-route top-final signoff-top check-flat check-flat-fails
 all: place pictures check-floorplan
 
 -include tools/sim.mk
@@ -213,6 +213,48 @@ $(TOP)/final.gds: $(TOP)/final.def $(hte_top_MACRO_GDS)
 top-clock: $(TOP)/clock.odb
 top-route: $(TOP)/route.odb
 top-final: $(TOP)/final.def $(TOP)/final.gds
+
+# Flat timing across the levels: the top's final netlist with each engine's
+# own netlist and parasitics at its instance, one session for each mode and
+# corner. FLAT_LEVEL=hte_engine times the engine alone.
+FLAT_LEVEL ?= hte_top
+FLAT_DIR := $(BUILD)/flat
+FLAT_LIBS_slow := $(SLOW_LIBS) $(SRAM_LIBS)
+FLAT_LIBS_fast := $(FAST_LIBS) $(SRAM_LIBS)
+FLAT_NETLISTS_hte_engine := $(ENGINE)/final.v
+FLAT_NETLISTS_hte_top := $(TOP)/final.v $(ENGINE)/final.v
+FLAT_BLOCK_SPEFS_hte_top := $(foreach index,0 1 2 3,u_engine$(index)=$(ENGINE)/final.spef)
+FLAT_DUMPS = $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_DIR)/$(FLAT_LEVEL)_$(mode)_$(corner).txt))
+
+check-flat:
+	@mkdir -p $(FLAT_DIR)
+	$(call flat_timing,$(FLAT_LEVEL),func,slow)
+	$(call flat_timing,$(FLAT_LEVEL),func,fast)
+	$(call flat_timing,$(FLAT_LEVEL),shift,slow)
+	$(call flat_timing,$(FLAT_LEVEL),shift,fast)
+	@python3 scripts/check_flat_timing.py $(FLAT_DUMPS) --report $(FLAT_DIR)/$(FLAT_LEVEL)_report.txt
+
+# The flat timing check must fail on a dump with a skew, an insertion delay
+# and a crossing over their limits, on these alone, and on a dump that a
+# session left unfinished.
+check-flat-fails:
+	@mkdir -p $(FLAT_DIR)
+	@if python3 scripts/check_flat_timing.py tests/cases/flat_timing_bad.txt > $(FLAT_DIR)/bad_report.txt 2>&1; then \
+	  cat $(FLAT_DIR)/bad_report.txt; echo "check_flat_timing.py passed a bad dump"; exit 1; \
+	fi
+	@grep -v "^PASS" $(FLAT_DIR)/bad_report.txt
+	@for item in "skew clk_cfg" "insertion clk_core" "crossing clk_core/clk_mem"; do \
+	  grep -q "^FAIL hte_top func slow $$item:" $(FLAT_DIR)/bad_report.txt \
+	    || { echo "check_flat_timing.py missed the fault: $$item"; exit 1; }; \
+	done
+	@test $$(grep -c '^FAIL' $(FLAT_DIR)/bad_report.txt) -eq 3 \
+	  || { echo "check_flat_timing.py failed more than the three faults"; exit 1; }
+	@sed '$$d' tests/cases/flat_timing_bad.txt > $(FLAT_DIR)/unfinished.txt
+	@if python3 scripts/check_flat_timing.py $(FLAT_DIR)/unfinished.txt > $(FLAT_DIR)/unfinished_report.txt 2>&1 \
+	    || ! grep -q "no end line" $(FLAT_DIR)/unfinished_report.txt; then \
+	  cat $(FLAT_DIR)/unfinished_report.txt; echo "check_flat_timing.py passed an unfinished dump"; exit 1; \
+	fi
+	@echo "check_flat_timing.py failed the bad dump on each of its faults, and the unfinished one"
 
 # Sign-off of the routed top, once the engine's has passed
 signoff-top: top-final
