@@ -7,7 +7,8 @@ THREADS := 4
 .PHONY: all synth floorplan place views clock route final signoff-engine pictures check-floorplan check-floorplan-fails \
   check-runs equivalence ci-flow ci clean-flow hte_engine hte_top FORCE \
   model bench bench4 check-clocks check-reset-x check-reset-x-netlist check-scan check-vt check-vt-fails readme-picture \
-  top-clock top-route top-final signoff-top check-flat check-flat-fails
+  top-clock top-route top-final signoff-top check-flat check-flat-fails \
+  signoff check-final
 all: place pictures check-floorplan
 
 -include tools/sim.mk
@@ -255,6 +256,26 @@ check-flat-fails:
 	  cat $(FLAT_DIR)/unfinished_report.txt; echo "check_flat_timing.py passed an unfinished dump"; exit 1; \
 	fi
 	@echo "check_flat_timing.py failed the bad dump on each of its faults, and the unfinished one"
+
+# Own checks on the final netlists of both levels: scan shift through every
+# chain, the four-state reset check and the SLVT share
+check-final: $(ENGINE)/final.def $(TOP)/final.def
+	BUILD_DIR=$(abspath $(BUILD))/tests/scan_final tests/scan/run.sh --level hte_engine \
+	  --netlist $(ENGINE)/final.v --def $(ENGINE)/final.def
+	BUILD_DIR=$(abspath $(BUILD))/tests/scan_final tests/scan/run.sh --level hte_top \
+	  --netlist $(TOP)/final.v --def $(TOP)/final.def --block hte_engine=$(ENGINE)/final.v
+	BUILD_DIR=$(abspath $(BUILD))/tests/reset_x_final tests/reset_x/run.sh --netlist $(TOP)/final.v --engine $(ENGINE)/final.v
+	python3 scripts/check_vt.py $(ENGINE)/final.def
+	python3 scripts/check_vt.py $(TOP)/final.def --block hte_engine=$(ENGINE)/final.def
+
+# Both levels from a clean checkout to GDS, the sign-off command at each
+# level, and the project's own checks. Each step runs even when one before
+# it fails, and the target fails if any did.
+signoff:
+	@status=0; \
+	for target in signoff-engine signoff-top check-flat check-final check-floorplan check-flat-fails check-vt-fails; do \
+	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
+	done; exit $$status
 
 # Sign-off of the routed top, once the engine's has passed
 signoff-top: top-final
