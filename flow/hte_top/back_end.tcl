@@ -93,10 +93,12 @@ proc drives_registers {net} {
   return 0
 }
 
-# Each SRAM clock pin gets a buffer of its own, which the register tree
-# drives from the input net of the nearest leaf buffer's parent. The SRAM is
-# then clocked about one tree stage ahead of the registers around it, which
-# gives its inputs hold margin, and no net of the tree takes on its wire.
+# Each SRAM clock pin gets a buffer of its own beside the nearest leaf
+# buffer, driven from that leaf's input net, so that the SRAM is clocked with
+# the registers around it and no net of the tree takes on its wire. A tap one
+# stage further up clocked two SRAMs 120 ps ahead of the registers where the
+# tree was shallow (run t10), past the 80 ps allowed between clk_core and
+# clk_mem, so hold at the SRAMs' inputs is left to repair.
 proc attach_sram_clocks {detached buffer pin} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer]
@@ -133,25 +135,18 @@ proc attach_sram_clocks {detached buffer pin} {
       }
     }
     lassign $best leaf tap
-    set driver $leaf
-    foreach cell $cells {
-      if {[lindex $cell 2] eq $tap} {
-        lassign $cell driver tap
-        break
-      }
-    }
     set name "[$inst getName]_clock_buffer"
     set buffer_inst [odb::dbInst_create $block $master $name]
-    lassign [inst_center $driver] driver_x driver_y
-    $buffer_inst setLocation $driver_x $driver_y
+    lassign [inst_center $leaf] leaf_x leaf_y
+    $buffer_inst setLocation $leaf_x $leaf_y
     $buffer_inst setPlacementStatus PLACED
     [$buffer_inst findITerm A] connect $tap
     set net [odb::dbNet_create $block "${name}_out"]
     $net setSigType CLOCK
     [$buffer_inst findITerm Y] connect $net
     $iterm connect $net
-    puts [format "clock: %s/%s from %s, behind %s, %.1f um from the leaf %s" [$inst getName] $pin \
-      [$tap getName] [$driver getName] [microns $best_distance] [$leaf getName]]
+    puts [format "clock: %s/%s from %s beside the leaf %s, %.1f um away" [$inst getName] $pin \
+      [$tap getName] [$leaf getName] [microns $best_distance]]
   }
 }
 
