@@ -135,12 +135,26 @@ module hte_crossbar
 
   assign bc_out_grant = bc_grant;
 
+`ifndef SYNTHESIS
   // A granted owner must still show the beat that the grant was chosen for.
+  // Scan shift loads arbitrary data into the engines' output registers, so
+  // this check and those of the two switches are off from the first edge in
+  // scan mode until the next core reset, and also before the first one. The
+  // scan inputs are read from hte_top by name, which keeps the crossbar's
+  // ports and netlist as they are.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (hte_top.scan_mode || hte_top.scan_en) begin
+      checks_on <= 1'b0;
+    end else if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (rst_n && checks_on) begin
       granted_bucket_shown : assert ((bc_grant & ~(bc_out_valid & ~(bc_out_first ^ {ENGINES{bc_first}}))) == '0);
     end
   end
+`endif
 
   // bus register
   always_ff @(posedge clk) begin

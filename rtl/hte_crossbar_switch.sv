@@ -46,12 +46,15 @@ module hte_crossbar_switch
       .second  (second[destination])
     );
 
-    // A granted sender must still show the beat that the grant was chosen for.
+`ifndef SYNTHESIS
+    // A granted sender must still show the beat that the grant was chosen
+    // for, judged while hte_crossbar's checks are on.
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && hte_crossbar.checks_on) begin
         granted_beat_shown : assert ((grant[destination] & ~shown) == '0);
       end
     end
+`endif
   end
 
   // multiplexers, selected by the grant registers
