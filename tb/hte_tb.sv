@@ -1259,51 +1259,106 @@ module hte_tb;
     for (int engine = 0; engine < 4; engine++)
       result_ready_percent[engine] = 100;
     quiesce();
-    turnover_stall();
+    turnover_stall(1);
+    quiesce();
+    turnover_stall(0);
     quiesce();
   endtask
 
-  // arready low on every channel while each owner's table turns over, with
-  // searches keeping the read ports busy. Updates that waited behind an
-  // older update of their bucket then ask for their reads together with
-  // updates that took entries freed after them, and must still be served
-  // one at a time.
-  task automatic turnover_stall();
+  // arready low on every channel while each owner's table turns over, so
+  // that the reads pending at an owner leave oldest first with entry 13
+  // between entry 12 and every low entry in the age order. Entry 12 is the
+  // oldest of them with twelve_oldest, and the youngest otherwise, because
+  // the DELETEs in entries 0 to 11 and 13 miss and free their entries early.
+  task automatic turnover_stall(input bit twelve_oldest);
     logic [63:0] first [4][2];
-    real stall_from;
-    longint start;
+    int          reads_from [4];
+    int          unchained;
+    real         stall_from;
+    longint      start;
 
-    // Twelve updates at every owner, a second update of two of those
-    // buckets from the same engine, two that fill the table and two that
-    // wait for entries to free.
+    for (int channel = 0; channel < 4; channel++)
+      reads_from[channel] = scoreboard.ar_count[channel];
+
+    // entries 0 to 11
     for (int number = 0; number < 12; number++)
       for (int owner = 0; owner < 4; owner++) begin
         logic [63:0] key;
         key = fresh_key(owner);
         if (number < 2)
           first[owner][number] = key;
-        push((owner + number) % 4, OP_INSERT, key);
+        push((owner + number) % 4, twelve_oldest ? OP_INSERT : OP_DELETE, key);
       end
+    wait_queues_taken();
+
+    // entries 12 and 13, behind entries 0 and 1 from the same engine or on
+    // buckets of their own
+    for (int number = 0; number < 2; number++) begin
+      for (int owner = 0; owner < 4; owner++)
+        if (twelve_oldest)
+          push((owner + number) % 4, OP_DELETE, first[owner][number]);
+        else
+          push((owner + number) % 4, number == 0 ? OP_INSERT : OP_DELETE, fresh_key(owner));
+      wait_queues_taken();
+    end
+
+    // entries 14 and 15
     for (int number = 0; number < 2; number++)
       for (int owner = 0; owner < 4; owner++)
-        push((owner + number) % 4, OP_DELETE, first[owner][number]);
-    for (int number = 0; number < 4; number++)
-      for (int owner = 0; owner < 4; owner++)
         push((owner + number + 2) % 4, OP_INSERT, fresh_key(owner));
-    steady_traffic(0, 0);
-    wait_cycles(500);
+    wait_queues_taken();
 
+    // The stall starts once every owner has read the buckets of its
+    // unchained entries, well before entries 0 and 1 can release. Searches
+    // then fill the AR queues, so that no read leaves an owner until the
+    // stall ends.
+    unchained = twelve_oldest ? 14 : 16;
+    start = cycle;
+    for (int channel = 0; channel < 4; channel++) begin
+      while (scoreboard.ar_count[channel] - reads_from[channel] < unchained && cycle - start < 300)
+        @(posedge clk_core);
+      if (scoreboard.ar_count[channel] - reads_from[channel] < unchained)
+        scoreboard.fail($sformatf("owner %0d read %0d of its %0d unchained buckets before the stall", channel,
+                                  scoreboard.ar_count[channel] - reads_from[channel], unchained));
+    end
     stall_from = $realtime;
     for (int channel = 0; channel < 4; channel++) begin
       memory_control[channel].ar_stall_from_ns = stall_from;
       memory_control[channel].ar_stall_to_ns = stall_from + 1200.0;
     end
-    start = cycle;
+    for (int engine = 0; engine < 4; engine++)
+      repeat (4)
+        push(engine, OP_SEARCH, random_key());
+
+    // a new update for every entry that is freed during the stall
+    for (int number = 0; number < unchained; number++)
+      for (int owner = 0; owner < 4; owner++)
+        push((owner + number + 2) % 4, OP_INSERT, fresh_key(owner));
+    steady_traffic(0, 0);
+
     while ($realtime < stall_from + 1500.0 && cycle - start < 5000)
       @(posedge clk_core);
     traffic(0);
     wait_idle();
   endtask
+
+  // every queued query taken, and time for the updates to reach their owners
+  task automatic wait_queues_taken();
+    longint start;
+    start = cycle;
+    while (!queues_taken() && cycle - start < 1000)
+      @(posedge clk_core);
+    if (!queues_taken())
+      scoreboard.fail("queued queries not taken within 1000 cycles");
+    wait_cycles(20);
+  endtask
+
+  function automatic bit queues_taken();
+    for (int engine = 0; engine < 4; engine++)
+      if (host_queue[engine].size() > 0 || qry_valid[engine])
+        return 0;
+    return 1;
+  endfunction
 
   // a key of a bucket of owner that no test has used, marked as a flood bucket
   function automatic logic [63:0] fresh_key(int owner);
