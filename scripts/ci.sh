@@ -37,11 +37,11 @@ signoff_partial() {
 # reference model
 step reference python3 tests/test_reference.py
 
-# testbench on the RTL, with mutants
+# testbench on the RTL, with coverage and mutants
 step signoff_top_function signoff_partial "$logs/signoff_top_function" \
-  signoff/hte_top.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_top_function
+  signoff/hte_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_top_function
 step signoff_engine_function signoff_partial "$logs/signoff_engine_function" \
-  signoff/hte_engine.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_engine_function
+  signoff/hte_engine.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_engine_function
 
 # clocks and reset behaviour in four states
 step clocks tests/clocks/run.sh
