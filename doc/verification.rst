@@ -186,10 +186,9 @@ on the age of the oldest open query.
        owner's channel falls inside its entry's life, so the flood's reads
        in flight at once count busy entries. Every owner must reach 16 and
        never exceed it, so all entries are busy together and then reused.
-       Last, ``arready`` is held low on every channel for 1.2 us while
-       searches fill the read ports and each owner's table turns over, so
-       that updates woken from behind an older update of their bucket ask
-       for their reads together with updates in entries freed after them.
+       Last come two turnovers of each owner's table with ``arready`` held
+       low on every channel for 1.2 us, described below, which make every
+       low in-flight entry meet entry 12 in the owner's age order.
      - Throughput and the update rate
      - R2
    * - ``latency``
@@ -264,6 +263,82 @@ on the age of the oldest open query.
      - Scan shift, Resets
      - R9, S3
 
+The two turnovers of ``update_heavy`` test the owner's age order, which
+picks the oldest of the reads waiting at the owner. An order bit that is
+wrong between two waiting entries, with a third waiting entry allocated
+between them, leaves no oldest read, and the owner then offers an empty
+read that the scoreboard refuses. In each turnover every owner first
+receives 16 updates in a fixed order (entries 0 to 15), and once the reads
+of the entries that do not wait have been issued, ``arready`` goes low and
+a few searches fill the AR queues. New updates, one for each entry that is
+freed, are then taken into the freed entries while no read can leave. In
+the first turnover entries 12 and 13 are second updates of the buckets of
+entries 0 and 1, so they wake during the stall and are the oldest reads
+waiting when ``arready`` returns, ahead of the new updates in the low
+entries (0 to 11). In the second, entries 0 to 11 and 13 hold DELETEs that
+miss and write nothing, and entry 12 an INSERT, so the low entries and
+entry 13 are freed and taken again before entry 12 is, and entry 12 is the
+youngest. Entry 13
+stands between entry 12 and the low entries in both cases, so the order bit
+of each pair of entry 12 with a lower entry is tested both ways. On copies
+of the RTL with the order bit of entry 12 and one lower entry stuck at 0,
+stuck at 1 or inverted, ``update_heavy`` failed in all 36 cases.
+
+Crossbar assertions in scan shift
+---------------------------------
+
+Two assertions in the crossbar (``granted_beat_shown`` in
+``hte_crossbar_switch`` and ``granted_bucket_shown`` in ``hte_crossbar``)
+check that a granted engine still shows the beat that its grant was chosen
+for. That holds only from a core reset on. In the gate-level simulation of
+the engine, scan shift loads arbitrary data into the engines' crossbar
+output registers, and ``scan_shift`` keeps ``rst_core_n`` high through the
+shift. Both checks are therefore judged only while
+``hte_crossbar.checks_on`` is 1. It is cleared on the first edge with
+``scan_mode`` or ``scan_en`` at 1, set by the next core reset, and 0 before
+the first one, so in normal operation the checks are on from the first
+reset to the end of the run. ``checks_on`` reads the scan inputs from
+``hte_top`` by name, so that the crossbar keeps its ports. The two
+assertions and ``checks_on`` stand in ``ifndef SYNTHESIS`` blocks, and
+synthesis gives the crossbar the same netlist as without them.
+
+We saw the checks act as intended on copies of the RTL. With random values
+loaded into the engines' request registers on every edge with ``scan_en``
+at 1, as a netlist's chains would, ``scan_shift`` passed, and it failed on
+``granted_beat_shown`` in the first shift when the checks were left on
+through scan mode. A crossbar that decodes only bit 0 of the destination
+failed ``workload`` and ``mixed`` on ``granted_beat_shown``, and so did
+``scan_shift`` when that fault was switched on only after the core reset
+that follows a shift.
+
+Coverage and mutants
+--------------------
+
+Line and branch coverage and mutants are the sign-off command's
+``coverage`` and ``mutants`` checks, run over all twelve runs. The
+requirements ask for 90% of lines and of branches, and CI runs the
+coverage check for both levels in its function steps (``scripts/ci.sh``),
+so CI fails when either level falls below the bar.
+
+======  ==================  ==================  ===================================
+Level   Lines               Branches            Mutants caught
+======  ==================  ==================  ===================================
+Top     99.8% (828 of 830)  99.7% (335 of 336)  29 of 30, and 20 of 20 in control
+Engine  100%                100%                28 of 30, and 19 of 20 in control
+======  ==================  ==================  ===================================
+
+The top's figures come from two partial sign-offs of the present RTL and
+testbench, one with lock, design, bench and coverage and one with bench and
+mutants, and the engine's coverage from its full sign-off in run e04. The
+two lines and the branch left at the top are the flush answer of a write
+channel (``hte_channel_write``, lines 121 and 122), which no run reaches.
+The engine's mutant score comes from a mutant run with the twelve-run
+testbench before the two turnovers were added to ``update_heavy``. At the
+top the turnovers catch an inverted allocation of entry 12 in the owner's
+age order, which survived before, when the top caught 28 of 30. The one
+survivor left is the test enable of the ``clk_mem`` clock gate stuck at 0,
+which no run detects. The bars are 26 of 30, and 14 of 20 in control logic.
+
 Running
 -------
 
@@ -290,3 +365,53 @@ divided-clock pulse on leaving shift, a scan clock switch that never passes
 ``clk_scan``, a wrong age order for one in-flight entry, an update's value
 written into the wrong entry, and a register hand-off that repeats the last
 BASE or MATRIX write. The limit of 16 reads at once failed when set to 15.
+
+Timing across the levels
+------------------------
+
+The layout flow times each level on its own, the top with the engine's
+timing view. ``make check-flat`` times the top flat instead. It reads the
+top's and the engine's final netlists and links ``hte_top``, so that each of
+``u_engine0`` to ``u_engine3`` is built from the engine's own netlist. The
+top's extracted parasitics are read for the top, and the engine's for each
+instance (``read_spef -path``). Then the mode's constraints are read with
+propagated clocks. ``scripts/flat_timing.tcl`` runs one session for each
+mode and corner, four in all (``func`` and ``shift`` at SS and FF), one after
+the other on four threads. Each session writes a dump to ``build/flat/``
+with the slack, the clock arrival at every register and SRAM clock pin, and
+every register pair between a divided clock and another clock. The pairs
+are found by walking the timing graph back and forward from each register
+of the divided clock. ``scripts/check_flat_timing.py`` judges the four dumps
+against these targets and writes ``build/flat/hte_top_report.txt``.
+
+====================  ===========================================  ==========
+Target                Clocks                                       Limit
+====================  ===========================================  ==========
+Setup and hold        every timed path                             slack >= 0
+Skew                  each of clk_core, clk_mem and clk_cfg in     100 ps
+                      func, clk_scan in shift
+Insertion delay       clk_core                                     600 ps
+Insertion delay       clk_mem, clk_cfg                             700 ps
+Crossing skew         clk_core with clk_mem, and with clk_cfg,     80 ps
+                      either direction
+Parasitics            every driver with loads                      annotated
+====================  ===========================================  ==========
+
+Skew and crossing skew compare the arrivals midway between early and late,
+so the 5% derates do not count as skew. Insertion delay is the late arrival
+from the clock port, derates included. The scan side of the clock switch
+(``u_clocks.u_switch``) runs on clk_scan straight from its pin, ahead of the
+switch, and passes data only among its own registers and to the core side's
+synchronizer. Its registers are therefore listed apart from the skew of
+clk_scan in shift. Each figure is judged at both corners, and the report
+names the worst registers, pairs and paths. A dump that is missing,
+unfinished or can't be parsed fails the check, and so does a clock without
+registers or a clock pair without crossings. The check reads the final files
+as they stand, so it runs after ``make final top-final``. ``make check-flat
+FLAT_LEVEL=hte_engine`` times the engine alone with its own constraints.
+
+``make check-flat-fails`` runs the evaluation on a committed dump
+(``tests/cases/flat_timing_bad.txt``) with a skew of 120 ps on clk_cfg, an
+insertion delay of 650 ps on clk_core and a crossing of 90 ps between
+clk_mem and clk_core. It was seen to fail on exactly these three, and on the
+same dump cut short.
