@@ -75,6 +75,17 @@ this file.
      - not run
      - not counted
      - not counted
+   * - e06
+     - 2026-12-20
+     - hte_engine
+     - final database, GDS, sign-off
+     - +14.4 (sign-off), -0.9 (flow)
+     - 0 (sign-off)
+     - +7.8 (FF, sign-off)
+     - 0
+     - 0 (router), drc passed
+     - 59,720 placed with taps
+     - 9,415
    * - t01
      - 2026-12-20
      - hte_top
