@@ -66,3 +66,8 @@ set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_scan] -to [get
 # Each side takes either value, so these crossings have no hold check.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_scan]
 set_false_path -hold -from [get_clocks clk_scan] -to [get_clocks clk_core]
+# div_sync is pulsed only while the resets are held, and rst_core_n stays high
+# through shift, so div_sync stays at 0 there. It reaches the switched tree
+# only at the phase copies, which take their scan input in shift, so that
+# crossing is bounded to one scan cycle, like the resets.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports div_sync] -to [get_clocks clk_scan]

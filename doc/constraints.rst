@@ -105,6 +105,22 @@ so that it has the whole core cycle and no output is left untimed. In
 ``shift`` every functional port shifts with the chains, and we time it like
 the scan pins, at 5,000 ps against ``clk_scan``.
 
+The functional inputs keep a minimum delay of 0 in ``shift`` as well. For
+scan shift the specification holds ``scan_mode`` and ``scan_en`` at 1, and
+the integration notes keep ``rst_core_n`` high and ``clk_core`` running.
+Nothing holds the functional inputs still, and the testbench's scan test
+keeps the register port reading through the shift. Their hold checks at
+the scan flops and at the engines' input pins therefore stay, even though
+the flops take their scan input in ``shift``. These inputs need more hold
+delay in ``shift`` than in ``func``. The tree is then driven through the
+scan side of the clock switch, which reaches the tree's root about 25 ps
+later than the core side at the fast corner, and the budget counts from the
+mean over every register of ``clk_scan``, the divided branches included.
+For example, ``qry2_data[88]`` into engine 2 met hold at FF by 7.7 ps in
+``func`` and missed by 4.3 ps in ``shift`` while the back end repaired
+``func`` alone. The back end now repairs hold in both modes (see Flow
+variants).
+
 Partition budgets
 -----------------
 
@@ -227,6 +243,16 @@ multicycle path and no false path inside one clock.
      - The two sides of the scan clock switch pass their busy flags through
        two-register synchronizers. In shift the phase registers also feed the
        divider gates, which the test enable holds open.
+   * - ``set_max_delay -ignore_clock_latency 10000`` from ``div_sync`` to
+       clk_scan
+     - shift
+     - ``div_sync`` is pulsed only while the resets are held, and
+       ``rst_core_n`` stays high through shift, so it stays at 0 there. On the
+       switched tree it reaches only the phase copies (``mem_phase`` and
+       ``cfg_phase``), which take their scan input in shift. Its budget
+       counts from the mean arrival of clk_core, about 490 ps at SS, so the
+       core-cycle bound above left the path 411 ps short (run t04). The
+       hold check is covered by the false path between the clocks.
    * - Engine: ``set_max_delay -ignore_clock_latency 888.889`` and
        ``set_false_path -hold`` from ``rst_async_n``
      - func
@@ -260,3 +286,10 @@ Flow variants
        engine's timing views
 
 Each variant sources its functional file, so the budgets are written once.
+
+The top's clock tree and routing stages load ``hte_top_shift.sdc`` as a
+second mode beside ``hte_top_flow.sdc``, so that hold is repaired in shift
+too. The mean clock arrival is then found over the registers of both modes,
+and in shift it would count ``div_sync`` from a register that only ``func``
+clocks from clk_core. These stages therefore time ``div_sync`` in the
+functional mode alone, where it takes the same paths on clk_core.

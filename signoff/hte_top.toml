@@ -89,10 +89,28 @@ model = ["tb/models/fakeram7_256x32.sv"]
 # Scan
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_engine*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in and the chains stitched after placement"
+reason = "the scan flops are swapped in and the chains stitched after placement, and the engines' scan inputs, which the RTL ties to 0, are joined to the top's chains then; with scan_en at 0 the engines do not read them"
+
+# Ports that the design leaves constant or unread
+
+[[allow]]
+what = "constant_output"
+names = ["axi*_araddr[0]", "axi*_araddr[1]", "axi*_araddr[2]", "axi*_araddr[3]", "axi*_araddr[4]", "axi*_araddr[5]",
+  "axi*_awaddr[0]", "axi*_awaddr[1]", "axi*_awaddr[2]", "axi*_awaddr[3]", "axi*_awaddr[4]", "axi*_awaddr[5]"]
+reason = "buckets are 64-byte aligned, so the low six bits of every AXI address are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi*_bresp[0]", "axi*_rresp[0]"]
+reason = "only bit 1 of a response (SLVERR or DECERR) marks an error, so bit 0 is not read"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "the register port addresses 32-bit words, so byte address bits 1:0 are ignored"
 
 # Crossings
 

@@ -1,27 +1,61 @@
 # Procedures shared by the top's back-end stages
 
+source [file join [file dirname [file normalize [info script]]] .. lib ports.tcl]
+
 # Cell libraries and macro views by corner. The engine's timing views are
 # named by corner, and the SRAMs have one view for every corner.
+proc corner_libraries {corner} {
+  set libs $::env([string toupper $corner]_LIBS)
+  foreach lib $::env(MACRO_LIBS) {
+    lappend libs [regsub {_slow\.lib$} $lib "_$corner.lib"]
+  }
+  return $libs
+}
+
 proc read_top_corner_libraries {corners} {
   foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
   }
   define_corners {*}$corners
   foreach corner $corners {
-    set libs $::env([string toupper $corner]_LIBS)
-    foreach lib $::env(MACRO_LIBS) {
-      lappend libs [regsub {_slow\.lib$} $lib "_$corner.lib"]
-    }
-    foreach lib $libs {
+    foreach lib [corner_libraries $corner] {
       read_liberty -corner $corner $lib
     }
   }
 }
 
-proc load_top_stage {stage corners} {
+# Functional and shift modes
+# Repairs see shift as well, where the tree runs from clk_scan and the
+# functional inputs are timed against it. The first mode that is named takes
+# the place of the session's unnamed one and drops its constraints, so the
+# functional constraints are read again under their own name. The shift
+# scenes exist before their constraints are read, so that the port budgets
+# there count from the mean arrival of clk_scan through the whole tree.
+proc read_top_modes {corners} {
+  set_mode func
+  read_clocked_constraints
+  set_mode shift
+  foreach corner $corners {
+    define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
+  }
+  read_sdc -mode shift $::shift_constraints
+  set_propagated_clock [all_clocks]
+  # div_sync takes the same paths on clk_core in both modes. The mean arrival
+  # is found over the registers of every scene, so in shift its budget would
+  # count from a register that only the functional mode clocks from clk_core.
+  # The functional mode alone times it here.
+  unset_input_delay -clock clk_core [get_ports div_sync]
+  set_mode func
+}
+
+proc load_top_stage {stage corners {modes func}} {
   read_top_corner_libraries $corners
   read_db $::results/$stage.odb
-  read_clocked_constraints
+  if {"shift" in $modes} {
+    read_top_modes $corners
+  } else {
+    read_clocked_constraints
+  }
 }
 
 proc instances_of_masters {masters} {
@@ -285,74 +319,3 @@ proc repeaters_on {net_names} {
   return [lsort -unique $names]
 }
 
-# A buffer between a net's driver and the rest of it, or between a port and
-# its net, placed at the given location
-proc split_net {net side name master x y} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  set new_net [odb::dbNet_create $block "${name}_net"]
-  if {$side eq "port_in"} {
-    set bterm [lindex [$net getBTerms] 0]
-    $bterm disconnect
-    $bterm connect $new_net
-    [$inst findITerm A] connect $new_net
-    [$inst findITerm Y] connect $net
-  } elseif {$side eq "port_out"} {
-    set bterm [lindex [$net getBTerms] 0]
-    $bterm disconnect
-    $bterm connect $new_net
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $new_net
-  } else {
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {$iterm ne $driver} {
-        lappend loads $iterm
-      }
-    }
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $new_net
-    }
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $new_net
-  }
-  return $inst
-}
-
-# Signal ports whose net meets a pin other than a buffer's, each given a
-# buffer of its own at the port
-proc buffer_bare_ports {master skip} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set count 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [matches_any [$bterm getName] $skip]} {
-      continue
-    }
-    set bare 0
-    foreach iterm [$net getITerms] {
-      if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-        set bare 1
-      }
-    }
-    if {!$bare} {
-      continue
-    }
-    set box [$bterm getBBox]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    set side [expr {[$bterm getIoType] eq "INPUT" ? "port_in" : "port_out"}]
-    split_net $net $side "port_buffer_[incr count]" $master $x $y
-  }
-  return $count
-}

@@ -25,6 +25,9 @@ set repair_area_per_period 20
 set setup_margin 50
 set extraction_rules $platform/rcx_patterns.rules
 set sram_clock_pin clk
+set scan_clock_gate u_clocks.u_switch.u_scan_gate.u_cell
+set shift_constraints constraints/hte_top_shift.sdc
+set shift_corners {shift_slow shift_fast}
 
 read_top_corner_libraries $back_end_corners
 read_db $results/placed.odb
@@ -41,25 +44,39 @@ set detached [detach_sram_clocks $sram_masters $sram_clock_pin]
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
 attach_sram_clocks $detached $clock_buffer $sram_clock_pin
+
+# Scan side of the clock switch
+# The tree leaves the scan clock gate alone, since it is held still in
+# functional mode, and its small cell drove the wire to the switch's OR cell
+# with a slew of 260 ps. A clock buffer beside it drives that wire, so that
+# shift is timed on a tree like the functional one.
+set scan_gate [[ord::get_db_block] findInst $scan_clock_gate]
+lassign [inst_center $scan_gate] x y
+set scan_clock_net [[$scan_gate findITerm GCLK] getNet]
+split_net $scan_clock_net load scan_clock_buffer [[ord::get_db] findMaster $clock_buffer] $x $y
+$scan_clock_net setSigType CLOCK
+[[ord::get_db_block] findNet scan_clock_buffer_net] setSigType CLOCK
 estimate_parasitics -placement
 detailed_placement
 report_clock_tree clock_built $back_end_corners
 
-# Port delays again, now from the mean arrival of the tree
+# Port delays again, now from the mean arrival of the tree, in both modes
 # The estimates of the long crossbar links were 200 ps short of global
 # routing, so setup is repaired with a margin, on estimates that follow the
 # extraction rules.
-read_clocked_constraints
+read_top_modes $back_end_corners
 stage_hook top_repair
 set_clock_wires $clock_wire_layer
 stage_hook top_estimates
 estimate_parasitics -placement
 report_sram_clocks clock_built $back_end_corners $sram_masters
 write_corner_summary clock_built $back_end_corners
+write_corner_summary clock_built_shift $shift_corners
 
-# Hold is repaired with both corners loaded. The router's timer keeps each
-# corner's latency of the divided clocks apart, which the stage's reports
-# show, so no session of its own is needed for the fast corner.
+# Hold is repaired with both corners and both modes loaded. The router's
+# timer keeps each corner's latency of the divided clocks apart, which the
+# stage's reports show, so no session of its own is needed for the fast
+# corner.
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 repair_timing -setup -setup_margin $setup_margin
@@ -73,4 +90,5 @@ report_stage clock
 report_clock_tree clock $back_end_corners
 report_sram_clocks clock $back_end_corners $sram_masters
 write_corner_summary clock $back_end_corners
+write_corner_summary clock_shift $shift_corners
 save_stage clock

@@ -24,11 +24,15 @@ add_pdn_connect -grid core -layers [list $strap_layer_vertical $strap_layer_hori
 add_pdn_connect -grid core -layers [list $strap_layer_horizontal $mesh_layer] -cut_pitch $v6_cut_pitch
 
 # SRAMs and engines
-# The M5 straps run over the SRAMs and meet their M4 supply pins. The M7
+# Each SRAM gets M5 straps of its own over its M4 supply pins, joined to the
+# M6 straps above. A 256x32 SRAM is only 8.36 um wide, and with the core's
+# straps alone it was fed through one strap of each net (run t04). The M7
 # mesh runs over the engines and meets their M6 supply pins.
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells [join $sram_masters |] \
-  -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells [join $sram_masters |] -grid_over_pg_pins
+add_pdn_stripe -grid srams -layer $strap_layer_vertical -width 0.12 -spacing 0.072 \
+  -pitch $sram_strap_pitch -offset 0.54
 add_pdn_connect -grid srams -layers [list M4 $strap_layer_vertical]
+add_pdn_connect -grid srams -layers [list $strap_layer_vertical $strap_layer_horizontal]
 
 define_pdn_grid -name engines -voltage_domains CORE -macro -cells $engine_master \
   -halo [list $engine_halo $engine_halo $engine_halo $engine_halo]

@@ -34,7 +34,8 @@ set long_net_length 60
 set long_net_layers M4-M7
 set port_buffer_cell BUFx4f_ASAP7_75t_R
 set unbuffered_ports {clk_core clk_scan}
-set scan_clock_gate u_clocks.u_switch.u_scan_gate.u_cell
+set shift_constraints constraints/hte_top_shift.sdc
+set shift_corners {shift_slow shift_fast}
 set fill_cells {}
 foreach vt {R L} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -42,17 +43,12 @@ foreach vt {R L} {
   }
 }
 
-load_top_stage clock $corners
+load_top_stage clock $corners {func shift}
 
-# Ports and the scan side of the clock switch
-# Every switching port gets a buffer, and the scan clock gate, which the
-# tree leaves alone because it is held still in functional mode, gets one
-# beside it to drive its wire to the switch's OR cell.
+# Port buffers
+# Every switching port gets a buffer.
 set port_buffer [[ord::get_db] findMaster $port_buffer_cell]
 puts "route: [buffer_bare_ports $port_buffer $unbuffered_ports] port buffers"
-set scan_gate [[ord::get_db_block] findInst $scan_clock_gate]
-lassign [inst_center $scan_gate] x y
-split_net [[$scan_gate findITerm GCLK] getNet] load scan_clock_buffer $port_buffer $x $y
 detailed_placement
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layer_low-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
@@ -90,6 +86,7 @@ route_globally route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage global_route
 write_corner_summary global_route $corners
+write_corner_summary global_route_shift $shift_corners
 
 # Repair on global routes
 # No repair of slew and load here: its buffers on global routes took the
@@ -103,6 +100,7 @@ global_route -end_incremental -congestion_report_file $results/route_congestion_
 estimate_parasitics -global_routing
 report_stage global_route_repaired
 write_corner_summary global_route_repaired $corners
+write_corner_summary global_route_repaired_shift $shift_corners
 
 # Fill
 # The rows are filled before detailed routing, so that the router sees the

@@ -50,11 +50,12 @@ set pin_corner_keepout 2.0
 # Power grid
 set rail_layers {M1 M2}
 set strap_layer_vertical M5
-set strap_pitch_vertical 10.8
+set strap_pitch_vertical 5.4
 set strap_layer_horizontal M6
 set strap_pitch_horizontal 8.64
 set mesh_layer M7
-set mesh_pitch 21.6
+set mesh_pitch 10.8
+set sram_strap_pitch 2.16
 
 # Scan
 # The divider phase, its start flag, the gate enables and the clock
