@@ -262,7 +262,12 @@ multicycle path and no false path inside one clock.
 A bound on an output port counts its output delay, so the assertion of
 ``rst_core_n`` has 888.889 - 355 = 534 ps to reach ``qry0_ready`` through
 the engine, and the engine keeps 434 ps of that between ``rst_async_n`` and
-``qry_ready``.
+``qry_ready``. For engine 3 at the east end, the wire from the west pin takes
+about 380 ps of the 489 ps that ``res3_valid`` has, and with the port buffers
+the engine's own 126 ps left the top 48 ps short (run t11). The engine's flow
+constraints therefore give its back end 70 ps from ``rst_async_n`` to
+``res_valid`` and ``qry_ready`` once the tree stands. Sign-off judges the
+engine on the functional bound and the top on the whole path.
 
 Derates
 -------
