@@ -196,11 +196,37 @@ repair, below the 52% limit. The bands, not the area, set the top's size.
 Power grid
 ~~~~~~~~~~
 
-The top's grid has rails on M1 and M2, M5 straps every 10.8 um, M6 straps
-every 8.64 um and an M7 mesh every 21.6 um, which is the top's supply pin
+The top's grid has rails on M1 and M2, M5 straps every 5.4 um, M6 straps
+every 8.64 um and an M7 mesh every 10.8 um, which is the top's supply pin
 layer. The M5 and M6 straps stop at the engines, so no top strap enters the
-reserved bands. The M5 straps run over the SRAMs and join their M4 supply
-pins, and the M7 mesh runs over everything and joins the engines' M6 straps.
+reserved bands. Each SRAM has M5 straps of its own, a VDD and VSS pair every
+2.16 um across its M4 supply pins, which join the M6 straps above. The M7
+mesh runs over everything and joins the engines' M6 straps.
+
+The pitches are set by the static drop, of which the top has 2%. Sign-off
+feeds each supply from its M7 pins, so the drop is what the current meets
+on its way from M7 down to the cells and the SRAM pins. The first grid had
+M5 straps every 10.8 um and the M7 mesh every 21.6 um. A 256x32 SRAM is
+8.36 um wide and can lie between two M5 straps, in which case the grid
+builder adds one strap of each net over it. The whole current of the SRAM
+then ran down that one 0.12 um strap and along up to 10 um of M6 to the
+nearest M7 strap.
+
+==================================  ======  ======  ==============================================
+Grid                                VDD     VSS     Worst place
+==================================  ======  ======  ==============================================
+M5 10.8 um, M7 21.6 um (run t04)    2.64%   3.64%   256x32 SRAMs of groups 1 and 2
+SRAM straps added                   1.78%   1.59%   SRAM clock buffers in the channel of group 3
+M5 5.4 um and M7 10.8 um as well    0.78%   0.79%   256x32 SRAMs of groups 3 and 2
+==================================  ======  ======  ==============================================
+
+With the SRAMs' own straps, the 256x32 SRAM of group 1 dropped 1.5%, and the
+worst place moved to the logic channels between the SRAM pairs. The SRAMs'
+clock buffers and input hold buffers there sat up to 8 um from the nearest
+M5 strap, and the M6 straps ran up to 10 um to M7. The denser M5 and M7
+pitches halve both distances. The straps take about 6% of the M5 tracks and
+15% of the M7 tracks outside the engines, and after routing M5 and M7 are
+21% and 15% used.
 
 Scan chains
 -----------
