@@ -193,6 +193,14 @@ and the SRAMs over the core area outside the engines' outlines. In run 1 that
 was 41.1% of 86,988 um2 at the start of placement and 45.4% after timing
 repair, below the 52% limit. The bands, not the area, set the top's size.
 
+At 52%, the same 35,752 um2 of cells and SRAMs would need 68,754 um2 outside
+the engines, and with the engines' 68,818 um2 a core of 137,572 um2, which
+is 573.048 um by 240.1 um at the engine row's width. The bands need
+155,806 um2, so 52% would take 31.8 um out of a core whose bands are each
+sized by what they hold: the SRAM band is as high as its SRAMs, the engine
+band as the engines, and the crossbar band by its wire count. The top's
+utilization therefore stays at 41.1% and is listed as missed.
+
 Power grid
 ~~~~~~~~~~
 

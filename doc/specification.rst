@@ -208,3 +208,14 @@ owner and entry), so the depth moves the engine's size most.
 the planned size. The engine and the top's own logic are still larger than
 planned. The counts at the chosen depth are in the run records.
 
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ab5352f, after the first full pass of both
+levels to GDS and sign-off. The runs behind it changed the RTL once more, to
+judge the crossbar's assertions from a core reset on, since scan shift loads
+arbitrary data into the engines' output registers (gate-level scan_shift run
+of e04). That change is for simulation only and leaves the netlist as it
+was. A later change to the RTL needs a reason from a report, a review
+finding or a failing test, which its commit names.
