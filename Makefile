@@ -51,6 +51,10 @@ RTL_hte_top := $(call design_files,hte_top)
 sdc_of = $(firstword $(wildcard constraints/$(1)_flow.sdc) constraints/$(1)_func.sdc)
 SDC_hte_engine ?= $(call sdc_of,hte_engine)
 SDC_hte_top ?= $(call sdc_of,hte_top)
+# The flow's constraints source the functional ones, so a stage is keyed on
+# every constraint file of its level.
+SDC_DEPS_hte_engine := constraints/hte_engine_flow.sdc constraints/hte_engine_func.sdc
+SDC_DEPS_hte_top := constraints/hte_top_flow.sdc constraints/hte_top_func.sdc constraints/hte_top_shift.sdc
 VIEWS_SDC_hte_engine ?= $(firstword $(wildcard constraints/hte_engine_views.sdc) $(SDC_hte_engine))
 
 ENGINE := $(BUILD)/hte_engine
@@ -78,20 +82,20 @@ define write_key
 endef
 
 define level_rules
-$(BUILD)/$(1)/synth.key: $(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl $($(1)_VIEWS) FORCE
+$(BUILD)/$(1)/synth.key: $(RTL_$(1)) $(SDC_DEPS_$(1)) tools/synth.tcl $($(1)_VIEWS) FORCE
 	$$(call write_key,'$(TOOL_VERSIONS)' '$(SLOW_LIBS) $(SRAM_LIBS)' '$(SYNTH_DONT_USE)' $(THREADS))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.key
 	$$(call synthesize,$(1))
 
-$(BUILD)/$(1)/floorplan.key: $(BUILD)/$(1)/synth.v $(SDC_$(1)) $(FLOW_LIB) \
+$(BUILD)/$(1)/floorplan.key: $(BUILD)/$(1)/synth.v $(SDC_DEPS_$(1)) $(FLOW_LIB) \
   $(addprefix flow/$(1)/,setup.tcl floorplan.tcl power.tcl) $($(1)_VIEWS) FORCE
 	$$(call write_key,'$(TOOL_VERSIONS)' '$(DONT_USE)' $(THREADS))
 
 $(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/floorplan.def &: $(BUILD)/$(1)/floorplan.key
 	$$(call layout,$(1),floorplan)
 
-$(BUILD)/$(1)/place.key: $(BUILD)/$(1)/floorplan.odb $(SDC_$(1)) $(FLOW_LIB) \
+$(BUILD)/$(1)/place.key: $(BUILD)/$(1)/floorplan.odb $(SDC_DEPS_$(1)) $(FLOW_LIB) \
   $(addprefix flow/$(1)/,setup.tcl place.tcl) $($(1)_VIEWS) FORCE
 	$$(call write_key,'$(TOOL_VERSIONS)' '$(DONT_USE)' $(THREADS))
 
@@ -117,7 +121,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Back end of the engine: clock tree, routing and the final database, each
 # stage keyed like the ones before it
 BACK_END_KEY = '$(TOOL_VERSIONS)' '$(DONT_USE)' '$(SLOW_LIBS) $(FAST_LIBS)' $(THREADS)
-ENGINE_FLOW = $(FLOW_LIB) flow/hte_engine/setup.tcl $(SDC_hte_engine)
+ENGINE_FLOW = $(FLOW_LIB) flow/hte_engine/setup.tcl $(SDC_DEPS_hte_engine)
 
 $(ENGINE)/clock.key: $(ENGINE)/placed.odb $(ENGINE_FLOW) flow/hte_engine/clock.tcl FORCE
 	$(call write_key,$(BACK_END_KEY))
@@ -184,7 +188,7 @@ $(ENGINE)/hte_engine_fast.lib: $(ENGINE)/views.key
 # Back end of the top: clock tree, routing and the final database, keyed
 # like the engine's stages, and its GDS, which takes in the engine's
 TOP := $(BUILD)/hte_top
-TOP_FLOW = $(FLOW_LIB) flow/hte_top/setup.tcl flow/hte_top/back_end.tcl $(SDC_hte_top) $(ENGINE_VIEWS) \
+TOP_FLOW = $(FLOW_LIB) flow/hte_top/setup.tcl flow/hte_top/back_end.tcl $(SDC_DEPS_hte_top) $(ENGINE_VIEWS) \
   $(wildcard $(STAGE_HOOKS)/top_*.tcl)
 hte_top_MACRO_GDS := $(ENGINE)/final.gds
 
