@@ -60,6 +60,7 @@ step top_early signoff_partial "$logs/top_early" \
 # own checks on the placed engine
 step engine_vt python3 scripts/check_vt.py build/hte_engine/placed.def
 step vt_check_fails make --no-print-directory check-vt-fails
+step flat_check_fails make --no-print-directory check-flat-fails
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
