@@ -161,11 +161,23 @@ module hte_bucket_modify
   assign done_result  = done_result_q;
   assign done_written = done_written_q;
 
+`ifndef SYNTHESIS
+  // Scan shift loads arbitrary data into the registers around the engine, so
+  // these checks are off from the first edge of shift until the next reset,
+  // and before the first one.
+  logic checks_on = 1'b0;
+
   // A second beat not granted would be overwritten by the next bucket.
   always_ff @(posedge clk) begin
-    if (rst_n && bc_valid_q && !bc_first_q) begin
+    if (hte_engine.scan_en) begin
+      checks_on <= 1'b0;
+    end else if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (rst_n && checks_on && bc_valid_q && !bc_first_q) begin
       second_beat_granted : assert (bc_out_grant);
     end
   end
+`endif
 
 endmodule

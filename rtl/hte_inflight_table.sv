@@ -192,9 +192,20 @@ module hte_inflight_table
     end
   end
 
+`ifndef SYNTHESIS
+  // Scan shift loads arbitrary data into the registers around the engine, so
+  // these checks are off from the first edge of shift until the next reset,
+  // and before the first one.
+  logic checks_on = 1'b0;
+
   // protocol checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (hte_engine.scan_en) begin
+      checks_on <= 1'b0;
+    end else if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (rst_n && checks_on) begin
       assert (!alloc_valid || (|(alloc_entry_q & free)));
       assert ((done & ~reading_q) == '0);
       assert ((read_taken & ~read_pending_q) == '0);
@@ -205,5 +216,6 @@ module hte_inflight_table
       end
     end
   end
+`endif
 
 endmodule

@@ -371,12 +371,24 @@ module hte_owner
   assign xres_out_dest = out_dest_q;
   assign xres_out_data = out_data_q;
 
+`ifndef SYNTHESIS
+  // Scan shift loads arbitrary data into the registers around the engine, so
+  // these checks are off from the first edge of shift until the next reset,
+  // and before the first one.
+  logic checks_on = 1'b0;
+
   // protocol checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (hte_engine.scan_en) begin
+      checks_on <= 1'b0;
+    end else if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (rst_n && checks_on) begin
       assert (!(|second_q) || (in_valid_q && !in_first_q));
       assert (!rd_request_taken || rd_request_valid);
     end
   end
+`endif
 
 endmodule

@@ -106,12 +106,24 @@ module hte_update_queue
     end
   end
 
+`ifndef SYNTHESIS
+  // Scan shift loads arbitrary data into the registers around the engine, so
+  // these checks are off from the first edge of shift until the next reset,
+  // and before the first one.
+  logic checks_on = 1'b0;
+
   // A second beat not granted would be overwritten by the next request.
   always_ff @(posedge clk) begin
-    if (rst_n && valid_q && !first_q) begin
+    if (hte_engine.scan_en) begin
+      checks_on <= 1'b0;
+    end else if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (rst_n && checks_on && valid_q && !first_q) begin
       second_beat_granted : assert (xreq_out_grant);
     end
   end
+`endif
 
   assign xreq_out_valid = valid_q;
   assign xreq_out_first = first_q;
