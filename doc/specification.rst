@@ -218,4 +218,6 @@ judge the crossbar's assertions from a core reset on, since scan shift loads
 arbitrary data into the engines' output registers (gate-level scan_shift run
 of e04). That change is for simulation only and leaves the netlist as it
 was. A later change to the RTL needs a reason from a report, a review
-finding or a failing test, which its commit names.
+finding or a failing test, which its commit names. One such change followed,
+f53c6bb, for the same reason in the engine's assertions (gate-level
+scan_shift run of t12), again for simulation only.

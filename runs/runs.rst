@@ -86,6 +86,17 @@ this file.
      - 0 (router), drc passed
      - 59,720 placed with taps
      - 9,415
+   * - e07
+     - 2026-12-20
+     - hte_engine
+     - final database, GDS, sign-off
+     - -5.8 (flow)
+     - -0.05 (flow)
+     - +4.6 (FF, flow)
+     - 0
+     - 0 (router)
+     - 59,277 without taps
+     - 9,404
    * - t01
      - 2026-12-20
      - hte_top
@@ -185,3 +196,47 @@ this file.
      - 0 (router)
      - 96,651 placed
      - 110,920 with SRAMs
+   * - t10
+     - 2026-12-20
+     - hte_top
+     - final database, sign-off in part (trials)
+     - +6.2 to +31.9 (sign-off)
+     - 0
+     - +7.7 to +9.9 (FF, sign-off)
+     - 0
+     - 0 (router), DRC not run
+     - 97,772 (trial 3)
+     - not counted
+   * - t11
+     - 2026-12-20
+     - hte_top
+     - final database, GDS
+     - -48.3 (flow)
+     - -0.06 (flow)
+     - +8.4 (FF, flow)
+     - 0
+     - 0 (router)
+     - not counted
+     - not counted
+   * - t12
+     - 2026-12-20
+     - hte_top
+     - final database, GDS, sign-off
+     - +15.0 (sign-off), +24.5 (flow)
+     - 0
+     - +10.1 (FF, sign-off)
+     - 7 tracks over the adjusted capacity, 0 over the tracks
+     - 0 (router), sign-off DRC not finished
+     - 102,405 without fill and taps
+     - 110,941 with SRAMs
+   * - t13
+     - 2026-12-20
+     - hte_top
+     - final database, GDS
+     - -58.2 (flow)
+     - -0.21 (flow)
+     - +10.2 (FF, flow)
+     - 0
+     - 0 (router)
+     - not counted
+     - not counted
