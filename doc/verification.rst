@@ -311,6 +311,15 @@ failed ``workload`` and ``mixed`` on ``granted_beat_shown``, and so did
 ``scan_shift`` when that fault was switched on only after the core reset
 that follows a shift.
 
+The engine's own protocol assertions (in ``hte_inflight_table``,
+``hte_owner``, ``hte_update_queue`` and ``hte_bucket_modify``) met the same
+case in the top's gate-level simulation of t12, where the engines run as
+RTL beside the top's netlist and the shifted crossbar registers drive
+acknowledgements into them. Each of these modules has its own
+``checks_on``, cleared while ``hte_engine.scan_en`` is 1 and set by the next
+reset, in the same kind of block. The top's ``gatesim`` check then passed
+24 of 24 runs on t12.
+
 Coverage and mutants
 --------------------
 
