@@ -61,8 +61,11 @@ checks had ended::
             Assertion failed in hte_tb.dut.u_u_engine0.u_owner.u_table
 
 lock, size, design, placement, grid, parasitics, corners and power passed
-too. DRC, the constraint audits (``sdc``, ``constrained``, ``exceptions``,
-``clocks``) and the mutants had not ended, so this run has no verdict here.
+too. The run was stopped after 100 minutes so that CI's function checks
+could run on the last commit. By then DRC had read 71 of its windows, the
+constraint audits (``sdc``, ``constrained``, ``exceptions``, ``clocks``) had
+ended without a printed result, and the mutants had not ended, so this run
+has no verdict and wrote no record rows.
 
 =================================  =============
 Figure (sign-off)                  t12

@@ -27,13 +27,14 @@ netlist as it was.
 - Signed off: `hte_engine`, run e07, which passed every check of the
   sign-off command (SIGNOFF PASS) on the layout that the committed flow
   builds, with the RTL before f53c6bb.
-- Top: `hte_top` (run t12) has reached GDS. Its full sign-off had not
-  ended when these figures were taken; every check that had ended passed
+- Top: `hte_top` (run t12) has reached GDS. Its full sign-off was stopped
+  after 100 minutes, before its verdict; every check that had ended passed
   (slack in both modes at all corners, 48 items; electrical with every port
   buffered; static IR drop; structure, equivalence and RTL; crossings;
   coverage; bench; LVS; the macros; routing) but the gate-level scan_shift
   run, which passes after f53c6bb (`--only design,gatesim`). DRC, the
-  constraint audits and the mutants had not ended (`runs/t12-top-signoff.rst`).
+  constraint audits and the mutants had not reported
+  (`runs/t12-top-signoff.rst`).
 - Own checks on the final netlists of both levels pass (run t12 with the
   engine of e07): flat timing across the levels in both modes at SS and FF,
   skew, insertion delay and crossing skew (`make check-flat`), scan shift
