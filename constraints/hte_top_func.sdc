@@ -73,11 +73,12 @@ set_input_delay {*}$core -min 0 [get_ports div_sync]
 
 # West edge: scan ports
 # Each chain ends on a functional register, so scan_out toggles in functional
-# operation too. Both scan ports are given the whole core cycle so that no
-# port is left untimed once the chains are stitched.
-set_input_delay {*}$core -max 0 [get_ports scan_in]
+# operation too. Nothing outside uses either port in functional operation, so
+# each keeps almost the whole core cycle: 100 ps outside, and no port is left
+# untimed once the chains are stitched.
+set_input_delay {*}$core -max 100 [get_ports scan_in]
 set_input_delay {*}$core -min 0 [get_ports scan_in]
-set_output_delay {*}$core -max 0 [get_ports scan_out]
+set_output_delay {*}$core -max 100 [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]
 
 # Asynchronous resets

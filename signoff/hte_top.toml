@@ -1,6 +1,10 @@
 include = "signoff/hte_top.limits.toml"
 design = "designs/hte_top.json"
 
+# The constraint audit walks each of the top's 11,000 ports; on t12 it had not
+# ended after the default 60 minutes. Three times every time-out.
+patience = 3
+
 # Folder of the engine's timing views; an early run may point it at the views
 # of a placed engine (-D engine_views=...)
 [vars]
