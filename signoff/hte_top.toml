@@ -47,8 +47,8 @@ uncertainty_ns = [0.008, 0.025]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 
 [[timing.port]]
 name = ["qry*", "res*", "axi*", "cfg_*"]
