@@ -97,11 +97,17 @@ Ports                          Clock      Input (ps)      Output (ps)
 ``cfg_*``                      clk_cfg    1,780           1,780
 ``div_sync``                   clk_core   400
 ``scan_in``, ``scan_out``      clk_scan   5,000 (shift)   5,000 (shift)
+``scan_in``, ``scan_out``      clk_core   100 (func)      100 (func)
 =============================  =========  ==============  ===============
 
 Every minimum delay is 0. Each scan chain ends on a functional register, so
-``scan_out`` toggles in ``func`` too. We give it an outside delay of 0 there,
-so that it has the whole core cycle and no output is left untimed. In
+``scan_out`` toggles in ``func`` too. Nothing outside uses the scan ports in
+``func``, so we give both an outside delay of 100 ps there: they keep almost
+the whole core cycle, no port is left untimed, and the budget stays above
+0 ns, as sign-off's ``sdc`` check wants. The top's flow constraints keep
+0 ns on these two ports, so that its placement stays that of run t12 (see
+that run's and t14's records); their functional paths are a port buffer and
+a wire, with hundreds of picoseconds to spare either way. In
 ``shift`` every functional port shifts with the chains, and we time it like
 the scan pins, at 5,000 ps against ``clk_scan``.
 
