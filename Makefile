@@ -4,7 +4,7 @@ BUILD := build
 LEVELS := hte_engine hte_top
 THREADS := 4
 
-.PHONY: all synth floorplan place views clock route final signoff-engine pictures check-floorplan check-floorplan-fails \
+.PHONY: all synth floorplan place views clock route final signoff-engine pictures final-pictures check-floorplan check-floorplan-fails \
   check-runs equivalence ci-flow ci clean-flow hte_engine hte_top FORCE \
   model bench bench4 check-clocks check-reset-x check-reset-x-netlist check-scan check-vt check-vt-fails readme-picture \
   top-clock top-route top-final signoff-top check-flat check-flat-fails \
@@ -102,11 +102,17 @@ $(BUILD)/$(1)/place.key: $(BUILD)/$(1)/floorplan.odb $(SDC_DEPS_$(1)) $(FLOW_LIB
 $(BUILD)/$(1)/placed.odb $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.v &: $(BUILD)/$(1)/place.key
 	$$(call layout,$(1),place)
 
-$(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.def flow/lib/picture.tcl
+$(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.def scripts/picture.tcl
 	@echo "picture $(1): $$@"
 	@LEFS="$(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS)" DEF=$$< IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_splash flow/lib/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
+	  openroad -exit -no_splash scripts/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
+
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def scripts/picture.tcl
+	@echo "picture $(1) with routing: $$@"
+	@LEFS="$(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS)" DEF=$$< IMAGE=$$@ ROUTING=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/picture.tcl > $(BUILD)/$(1)/final_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/final_picture.log; exit 1; }
 
 $(BUILD)/$(1)/floorplan_check.txt: $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/floorplan.def scripts/check_floorplan.py \
   flow/$(1)/setup.tcl $($(1)_CHECK_DEPS)
@@ -294,10 +300,13 @@ route: $(ENGINE)/route.odb
 final: $(ENGINE)/final.def $(ENGINE)/final.gds $(ENGINE_VIEWS)
 pictures: $(LEVELS:%=$(BUILD)/%/placed.png)
 
-# The README's picture of the placed top, a third of the full size
-readme-picture: $(BUILD)/hte_top/placed.png scripts/shrink_png.py
+final-pictures: $(LEVELS:%=$(BUILD)/%/final.png)
+
+# The README's pictures of the top, placed and routed, a third of the full size
+readme-picture: $(BUILD)/hte_top/placed.png $(BUILD)/hte_top/final.png scripts/shrink_png.py
 	@mkdir -p doc/images
-	python3 scripts/shrink_png.py $< doc/images/hte_top_placed.png --factor 3
+	python3 scripts/shrink_png.py $(BUILD)/hte_top/placed.png doc/images/hte_top_placed.png --factor 3
+	python3 scripts/shrink_png.py $(BUILD)/hte_top/final.png doc/images/hte_top_final.png --factor 3
 
 check-floorplan: $(LEVELS:%=$(BUILD)/%/floorplan_check.txt)
 hte_engine: $(BUILD)/hte_engine/placed.def
