@@ -49,3 +49,8 @@ Mutants, control mutants               28/30, 19/20  28/30, 19/20
 =====================================  ============  ============
 
 DRC ran on 40 of the 196 windows, as sign-off does at this size.
+
+The full sign-off was repeated on commit 1273a5e, after the RTL change
+f53c6bb (simulation only) and with the same layout, rebuilt from
+synthesis byte for byte: SIGNOFF PASS, 26 checks, and ``--record`` wrote
+the same 17 figures.

@@ -240,3 +240,14 @@ this file.
      - 0 (router)
      - not counted
      - not counted
+   * - t14
+     - 2026-12-20
+     - hte_top
+     - final database, GDS, sign-off (t12's layout)
+     - +15.0 (sign-off), +24.5 (flow)
+     - 0
+     - +10.1 (FF, sign-off)
+     - 7 tracks over the adjusted capacity, 0 over the tracks
+     - 0 judged (sign-off, 325 of 1,624 windows), 0 (router)
+     - 102,405 without fill and taps
+     - 110,941 with SRAMs
