@@ -87,10 +87,10 @@ Verilator and KLayout with the ASAP7 platform of OpenROAD-flow-scripts, and
 the team's synthesis, layout, simulation and equivalence tools, which
 `tools/README.rst` lists with their versions and the step that each runs.
 `.ci/run` installs the system packages that the checks use. Its last run
-here (commit dbdf378, a clean clone, empty HOME, beside the top's full
-sign-off) took 31 minutes on 15 cores, half again the 20 minutes aimed at:
-the top's testbench, coverage and mutants take 15 of them and the engine's
-`--early` run 6.
+here (commit 0aecad1, a clean clone, empty HOME) passed its 12 steps in
+31 minutes on 15 cores, half again the 20 minutes aimed at: the top's
+testbench, coverage and mutants take 14 of them and the engine's `--early`
+run 6.
 
 Other targets:
 
