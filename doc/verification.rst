@@ -336,17 +336,18 @@ Top     99.8% (828 of 830)  99.7% (335 of 336)  29 of 30, and 20 of 20 in contro
 Engine  100%                100%                28 of 30, and 19 of 20 in control
 ======  ==================  ==================  ===================================
 
-The top's figures come from two partial sign-offs of the present RTL and
-testbench, one with lock, design, bench and coverage and one with bench and
-mutants, and the engine's coverage from its full sign-off in run e04. The
-two lines and the branch left at the top are the flush answer of a write
-channel (``hte_channel_write``, lines 121 and 122), which no run reaches.
-The engine's mutant score comes from a mutant run with the twelve-run
-testbench before the two turnovers were added to ``update_heavy``. At the
-top the turnovers catch an inverted allocation of entry 12 in the owner's
-age order, which survived before, when the top caught 28 of 30. The one
-survivor left is the test enable of the ``clk_mem`` clock gate stuck at 0,
-which no run detects. The bars are 26 of 30, and 14 of 20 in control logic.
+The top's figures come from its full sign-off in run t14, and the engine's
+from its full sign-off in run e07, repeated with the same figures on the
+present testbench. The two lines and the branch left at the top are the
+flush answer of a write channel (``hte_channel_write``, lines 121 and 122),
+which no run reaches. At the top the turnovers of ``update_heavy`` catch an
+inverted allocation of entry 12 in the owner's age order, which survived
+before, when the top caught 28 of 30. The one survivor left is the test
+enable of the ``clk_mem`` clock gate stuck at 0, which no run detects: in
+scan shift the bench holds the memory side in reset, so that no AXI transfer
+is offered from shifted data, and no port moves with ``clk_mem`` there. A
+test for it is still owed; it needs a port that follows ``clk_mem`` through
+shift. The bars are 26 of 30, and 14 of 20 in control logic.
 
 Running
 -------

@@ -44,6 +44,10 @@ leaves the netlist as it was.
 - Open (`signoff/pending`): the size against the planned cell counts, the
   locked cell limits that are twice the requirements' estimates, and the
   top's utilization (41.1% against 52%, set by its bands).
+- Open without a row: the top's one surviving mutant, the `clk_mem`
+  gate's test enable stuck at 0, still wants a test. It acts only in scan
+  shift, where the bench holds the memory side in reset and no port moves
+  with `clk_mem` (Verification plan, section Coverage and mutants).
 - Weakness found by a probe: the raw reset path from `rst_core_n` through
   engine 3 to `res3_valid` meets by 24.5 ps in the flow and is sensitive to
   placement. In run t13 a change to the scan ports' budget moved the
