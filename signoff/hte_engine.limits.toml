@@ -23,3 +23,10 @@ name = "clk_scan"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.100]
+
+# Outline at 52% utilization, from the frozen RTL's synthesis: 17,204.5 um2,
+# rounded up to a row and a column of sites
+
+[[goal]]
+figure = "die_area_um2"
+max = 17250

@@ -95,3 +95,11 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_read_interval_cycles"
 max = 2.0
+
+# Outline at 52% utilization, from the frozen RTL's synthesis: the top's own
+# cells and SRAMs at 52% of the core outside the four engines' outlines, with
+# the engines and a 2.16 um margin, 141,236 um2
+
+[[goal]]
+figure = "die_area_um2"
+max = 141300
