@@ -8,7 +8,7 @@ THREADS := 4
   check-runs equivalence ci-flow ci clean-flow hte_engine hte_top FORCE \
   model bench bench4 check-clocks check-reset-x check-reset-x-netlist check-scan check-vt check-vt-fails readme-picture \
   top-clock top-route top-final signoff-top check-flat check-flat-fails \
-  signoff check-final
+  signoff check-final count-cells count-cells-fails
 all: place pictures check-floorplan
 
 -include tools/sim.mk
@@ -266,6 +266,39 @@ check-flat-fails:
 	  cat $(FLAT_DIR)/unfinished_report.txt; echo "check_flat_timing.py passed an unfinished dump"; exit 1; \
 	fi
 	@echo "check_flat_timing.py failed the bad dump on each of its faults, and the unfinished one"
+
+# Cells of the routed top by kind, with its repeaters by bus and its hold
+# buffers by endpoint. It reads the final DEF and netlist as they are and never
+# rebuilds them, so it has no prerequisites and fails where one is missing.
+CELLS_RUN ?=
+count-cells:
+	@python3 scripts/count_cells.py --def $(TOP)/final.def --netlist $(TOP)/final.v --synth $(TOP)/synth.v \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(hte_top_MACRO_LEFS) $(CELLS_RUN:%=--run %) > $(TOP)/cell_kinds.txt.next \
+	  || { rm -f $(TOP)/cell_kinds.txt.next; exit 1; }
+	@mv $(TOP)/cell_kinds.txt.next $(TOP)/cell_kinds.txt && cat $(TOP)/cell_kinds.txt
+
+# The count must take a small layout, and fail on a DEF line and a netlist
+# statement that it can't parse and on a missing netlist.
+COUNT_CASE := --def tests/cases/count_cells.def --netlist tests/cases/count_cells.v \
+  --synth tests/cases/count_cells_synth.v --lef $(TECH_LEF) $(CELL_LEFS)
+count-cells-fails:
+	@mkdir -p $(BUILD)/count_cells
+	@python3 scripts/count_cells.py $(COUNT_CASE) > $(BUILD)/count_cells/good.txt 2>&1 \
+	  || { cat $(BUILD)/count_cells/good.txt; echo "count_cells.py failed the good case"; exit 1; }
+	@grep -q "^hold buffers  *all  *1$$" $(BUILD)/count_cells/good.txt \
+	  || { cat $(BUILD)/count_cells/good.txt; echo "count_cells.py miscounted the good case"; exit 1; }
+	@sed '/^COMPONENTS/i GARBAGE 1 ;' tests/cases/count_cells.def > $(BUILD)/count_cells/bad.def
+	@sed 's/^endmodule/ frob;\nendmodule/' tests/cases/count_cells.v > $(BUILD)/count_cells/bad.v
+	@for case in "--def $(BUILD)/count_cells/bad.def:line not parsed" \
+	  "--netlist $(BUILD)/count_cells/bad.v:statement not parsed" \
+	  "--netlist $(BUILD)/count_cells/missing.v:can't be read"; do \
+	  if python3 scripts/count_cells.py $(COUNT_CASE) $${case%%:*} > $(BUILD)/count_cells/bad.txt 2>&1 \
+	      || ! grep -q "$${case#*:}" $(BUILD)/count_cells/bad.txt; then \
+	    cat $(BUILD)/count_cells/bad.txt; echo "count_cells.py did not fail on: $${case%%:*}"; exit 1; \
+	  fi; \
+	  grep FAIL $(BUILD)/count_cells/bad.txt; \
+	done
+	@echo "count_cells.py counted the good case and failed each bad one"
 
 # Own checks on the final netlists of both levels: scan shift through every
 # chain, the four-state reset check and the SLVT share

@@ -19,18 +19,21 @@ so.
 Cell counts
 -----------
 
-Run 1 synthesized these cells. The top's flops include the clock switch and
-reset synchronizers, and its macros are the four engines and 16 SRAMs.
+The frozen RTL synthesizes to these cells (run t14). The engine's row is
+the same as in run 1. The top's has grown since run 1 with the crossbar's
+grant, broadcast and acknowledgement registers and the configuration and
+phase stages. The top's flops include the clock switch and reset
+synchronizers, and its macros are the four engines and 16 SRAMs.
 
 ==========  ========  ========  =======  ===========  ======  ===============
 Level       Logic     Flops     Buffers  Clock gates  Macros  Cell area (um2)
 ==========  ========  ========  =======  ===========  ======  ===============
 hte_engine  38,170    13,470    94       0            0       7,596
-hte_top     21,849    10,864    71       4            20      5,109
+hte_top     22,408    11,682    71       4            20      5,361
 ==========  ========  ========  =======  ===========  ======  ===============
 
-The four engines and the top's own cells come to 240,000 cells before
-layout. An engine has twice the cells of the specification's estimate
+The four engines and the top's own cells come to 241,101 cells before
+layout. An engine has twice the cells of the requirements' estimate
 (26,000), 13,470 flops against the 12,000 of the first estimate, and 7,596
 um2 of cells against 6,000, which moves its outline from 110 um to 131 um.
 

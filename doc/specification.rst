@@ -25,14 +25,14 @@ instead of broadcasting the query.
 Levels
 ------
 
-=========================  ===========  =========  =====================  ==========
-Level                      Module       Instances  Routing                 Estimate
-=========================  ===========  =========  =====================  ==========
-Engine (hardened)          hte_engine   4          M1 to M6, one third     26,000 cells
+=========================  ===========  =========  =====================  =================
+Level                      Module       Instances  Routing                 Synthesized cells
+=========================  ===========  =========  =====================  =================
+Engine (hardened)          hte_engine   4          M1 to M6, one third     51,734
                                                    of M6 left to the top
-Top                        hte_top      1          M1 to M7                14,000 cells
-                                                                           and 16 SRAMs
-=========================  ===========  =========  =====================  ==========
+Top                        hte_top      1          M1 to M7                34,165 and 16
+                                                                           SRAMs
+=========================  ===========  =========  =====================  =================
 
 The engine's size is set by ``REMOTE_DEPTH``, the depth of its remote-update
 queue. Its default sits in the engine's source because the top instantiates
@@ -194,19 +194,136 @@ workload power at its instance.
 Size
 ----
 
-The first synthesis of the engine, at the slow corner with the planned
-``REMOTE_DEPTH`` of 8, gave 58,524 cells and 15,645 registers against the
-plan's 26,000 cells and about 12,000 registers. Most of the difference is in
-the register cells themselves. The kit's flip-flop has only an inverted
-output, so each register that keeps its polarity adds an inverter, and each
-register with an enable adds a multiplexer cell. Registers, their inverters
-and their enable multiplexers are 43,000 of the 58,524 cells.
+The requirements estimated 26,000 cells for an engine and 14,000 for the
+top's own logic, 118,000 in all. The frozen RTL is about twice that in
+synthesis and nearly three times in layout, where the top gains buffers of
+every kind. The synthesized and placed counts below are the planned sizes
+from now on.
 
-Each remote-update queue entry holds 542 registers (a bucket, its index, its
-owner and entry), so the depth moves the engine's size most.
-``REMOTE_DEPTH`` is set to 4, the least the plan accepts, which comes nearest
-the planned size. The engine and the top's own logic are still larger than
-planned. The counts at the chosen depth are in the run records.
+==================  ============  ===========  ========================
+Level               Requirements  Synthesized  Placed, taps and fill
+                                               aside
+==================  ============  ===========  ========================
+Engine              26,000        51,734       59,277 (run e07)
+Top's own cells     14,000        34,165       102,405 (run t14)
+In all              118,000       241,101      339,513
+==================  ============  ===========  ========================
+
+The synthesized counts are those of the flow in run t14, with
+``REMOTE_DEPTH`` at 4. The top's counts leave out its 20 macros (four
+engines and 16 SRAMs).
+
+Most of the difference is in the registers, because in ASAP7 a register
+bit takes about three cells. The kit's flip-flop has only an inverted output, so each register that keeps
+its polarity adds an inverter, and the kit has no flip-flop with an enable,
+so each register with an enable adds a multiplexer gate before its data
+input. In the engine, the 13,470 registers with their 12,912 inverters and
+12,451 enable multiplexers are 38,833 of the 51,734 cells (75%). In the top
+the 11,682 registers with theirs are 25,142 of the 34,165 cells (74%). The
+other logic, 12,901 cells in the engine and 9,023 in the top, is half the
+engine's estimate and two thirds of the top's.
+
+The first synthesis of the engine, with the planned ``REMOTE_DEPTH`` of 8,
+gave 58,524 cells and 15,645 registers. Each remote-update queue entry
+holds 542 registers (a bucket, its index, its owner and entry), so the depth
+moves the engine's size most. It is set to 4, the least the plan accepts,
+which comes nearest the planned size.
+
+Engine by unit
+~~~~~~~~~~~~~~
+
+These counts come from a synthesis with every module built within its own
+borders (run t15), so that every cell belongs to one unit. That costs 2.7%
+more cells than the flow's flat synthesis, whose totals are in the last
+row. The owner update unit holds each in-flight entry's key and value (1,920
+registers), and the in-flight table row holds the entries' index, state and
+age.
+
+====================  =========  ==========  ============  ======  ======  ==========
+Unit                  Registers  Inverters   Enable        Other   Cells   Area (um2)
+                                             multiplexers  logic
+====================  =========  ==========  ============  ======  ======  ==========
+query input           265        265         262           10      802     122
+hash                  1,567      1,563       1,536         3,066   7,732   1,041
+dispatch              314        313         312           176     1,115   163
+update queue          786        701         773           613     2,873   423
+owner update unit     2,392      2,250       2,149         3,770   10,561  1,513
+in-flight table       776        681         707           1,507   3,671   502
+read port             171        164         19            356     710     100
+slot compare          425        423         6             339     1,193   183
+response buffer       2,772      2,773       2,763         1,736   10,044  1,468
+bucket modify         606        574         509           703     2,392   359
+result output         530        436         526           270     1,762   269
+remote-update queue   2,866      2,867       2,857         1,664   10,254  1,516
+engine level          0          0           0             31      31      2
+all, units apart      13,470     13,010      12,419        14,241  53,140  7,662
+all, flow (flat)      13,470     12,912      12,451        12,901  51,734  7,596
+====================  =========  ==========  ============  ======  ======  ==========
+
+An inverter counts here when it is on a register's output or just before
+its data input, and an enable multiplexer is the gate before the data input
+that reads the register's own value back. The crossbar ports have no unit
+of their own: their registers belong to the units that drive and take them
+(update queue, owner update unit, bucket modify, result output and
+remote-update queue). The remote-update queue loads its 2,048 bucket
+registers straight from the broadcast port.
+
+Top by unit
+~~~~~~~~~~~
+
+The same synthesis of the top (run t15) is 1.1% above the flow's. The
+channel rows add up the four channels. A channel's AXI write side holds the
+AW and W registers and the write buffer's bucket, and its FIFO logic holds
+the SRAMs' wrappers, the read error bits and the response registers.
+
+====================  =========  ==========  ============  ======  ======  ==========
+Unit                  Registers  Inverters   Enable        Other   Cells   Area (um2)
+                                             multiplexers  logic
+====================  =========  ==========  ============  ======  ======  ==========
+channels, AXI read    2,440      2,400       270           1,630   6,740   1,030
+channels, AXI write   4,448      4,378       4,309         933     14,068  2,101
+channels, FIFO logic  3,944      1,640       877           3,167   9,628   1,725
+crossbar              414        414         71            2,001   2,900   398
+register port         394        393         107           131     1,025   159
+clocks and resets     38         38          3             21      100     17
+top level             4          4           0             74      82      7
+all, units apart      11,682     9,267       5,637         7,957   34,543  5,437
+all, flow (flat)      11,682     8,504       4,956         9,023   34,165  5,361
+====================  =========  ==========  ============  ======  ======  ==========
+
+The clocks' other logic includes the four clock gates. The top level holds
+the phase registers (``column_phase`` and ``mem_phase_delayed``) and the
+buffers between the kept modules.
+
+Top layout by kind
+~~~~~~~~~~~~~~~~~~
+
+The routed top holds three times its synthesized cells. Run t15 counts them
+by the need that placed them, and its record gives the repeaters by bus and
+the hold buffers by endpoint.
+
+==========================================  ========
+Kind                                        Cells
+==========================================  ========
+design cells, with the 20 macros            34,848
+port buffers                                2,730
+repeaters of setup repair                   29,692
+repeaters for wire length                   4,557
+repeaters for slew and load                 2,454
+hold buffers                                27,479
+clock tree                                  645
+placed, taps and fill aside                 102,405
+taps and end caps                           17,464
+fill and decap                              182,427
+==========================================  ========
+
+Port buffers answer sign-off's rule that no port meets logic without a
+buffer. The repeaters carry the long buses across the die: the links between
+each engine and its channel, the broadcast to all four engines, the crossbar
+links and the AXI registers. Hold buffers sit at the AXI input registers
+(10,050), which take data from ports with no outside delay while their clock
+comes through the whole tree, at the SRAMs' inputs (9,859), at the scan
+inputs of the chains (5,282) and at other endpoints (2,288).
 
 
 RTL freeze

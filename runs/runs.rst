@@ -251,3 +251,14 @@ this file.
      - 0 judged (sign-off, 325 of 1,624 windows), 0 (router)
      - 102,405 without fill and taps
      - 110,941 with SRAMs
+   * - t15
+     - 2026-12-21
+     - hte_top
+     - accounting of t14's layout and of both levels' synthesis by unit, no new layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 102,405 without fill and taps, by kind
+     - not counted
