@@ -8,7 +8,7 @@ THREADS := 4
   check-runs equivalence ci-flow ci clean-flow hte_engine hte_top FORCE \
   model bench bench4 check-clocks check-reset-x check-reset-x-netlist check-scan check-vt check-vt-fails readme-picture \
   top-clock top-route top-final signoff-top check-flat check-flat-fails \
-  signoff check-final count-cells count-cells-fails
+  signoff check-final count-cells count-cells-fails handoff handoff-fails
 all: place pictures check-floorplan
 
 -include tools/sim.mk
@@ -419,3 +419,11 @@ check-vt-fails:
 
 clean-flow:
 	rm -rf $(LEVELS:%=$(BUILD)/%)
+
+# Hand-off views of both levels with their read-back checks, and the checks
+# seen to fail on broken copies of the views
+include flow/handoff.mk
+
+handoff: handoff-views handoff-checks
+
+handoff-fails: handoff-views handoff-broken

@@ -1,64 +1,604 @@
 Integration notes
 =================
 
-Godwit-HTE is delivered as the hardened top ``hte_top``, with the engine
-partition ``hte_engine`` placed four times inside it. The chip instantiates
-the top sixteen times, one for every four HBM3E pseudo-channels. This page
-lists what the chip must provide and what it can rely on.
+Godwit-HTE is delivered as the hardened top ``hte_top``, which holds the
+engine partition ``hte_engine`` four times, the crossbar, four AXI4 masters
+with their 16 FIFO SRAMs, the register port and the clocks. The chip places
+the top sixteen times, one for every four HBM3E pseudo-channels. Each
+instance takes ``clk_core`` from the chip PLL, one supply, three resets, four
+query and result streams from the host, four AXI4 channels to the memory
+controller, a register port on the management fabric and sixteen scan chains.
+The figures below come from the top's final layout of run t12, which run t14
+signed off, and from the engine's of run e07, and each names its run.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item (run t14)
+     - Value
+   * - Die
+     - 577.368 x 276.210 um, origin at the south-west corner
+   * - Core
+     - 573.048 x 271.890 um, inside a margin of 2.16 um
+   * - Bands, south to north
+     - AXI registers y = 2.16 to 18.36 um, SRAMs 18.36 to 102.36 um, a
+       channel to 107.76 um, engines 107.76 to 238.98 um, crossbar 238.98 to
+       274.05 um, with the register port, clocks and resets in a 10.8 um
+       strip at the west end
+   * - Engines
+     - ``u_engine0`` to ``u_engine3``, 131.112 x 131.220 um each, R0, lower
+       left corners at x = 12.960, 154.944, 296.784 and 438.768 um, y =
+       107.760 um
+   * - North edge
+     - ``qry<e>_*`` and ``res<e>_*``, 1,060 pins, 654 on M5 and 406 on M7,
+       with engine e's group over engine e at x = 23.8 to 138.3, 165.8 to
+       280.3, 307.7 to 422.2 and 449.7 to 564.1 um
+   * - South edge
+     - ``axi<e>_*``, 4,408 pins (1,102 a channel), 2,548 on M5 and 1,860 on
+       M7, with channel e's group under column e at x = 2.0 to 149.0, 149.6
+       to 287.7, 291.5 to 398.6 and 433.4 to 539.1 um
+   * - West edge
+     - ``cfg_*``, clocks, resets, ``div_sync`` and ``scan_*``, 123 pins, 72 on
+       M4 and 51 on M6, spread over y = 2.0 to 274.1 um
+   * - West edge, single pins
+     - ``clk_core`` M6 y = 101.520, ``clk_scan`` M6 103.312, ``div_sync`` M6
+       101.264, ``scan_mode`` M4 102.636, ``scan_en`` M6 236.816,
+       ``rst_mem_n`` M4 84.492, ``rst_cfg_n`` M4 97.932, ``rst_core_n`` M4
+       145.644 um
+   * - East edge
+     - no pins
+   * - Supply pins
+     - 53 VSS and VDD pairs of M7 straps over y = 2.151 to 274.059 um, every
+       10.8 um from x = 4.048 um (VSS) and 5.136 um (VDD), and shorter straps
+       over y = 98.136 to 245.688 um in the engine row, 55 VDD and 56 VSS pin
+       shapes in all
+
+Queries and results enter at the north edge over the engine that takes them,
+each engine's SRAM group and AXI registers lie in a column under it, and the
+AXI pins of that column sit on the south edge below it, so the chip's host
+streams and memory channels meet the block on opposite long sides (Floorplan,
+sections Bands and Pins). A pin's layer runs at right angles to its edge,
+every group spreads over both layers of its edge, no pin lies within 2 um of
+a corner, and the pin shapes are 0.024 x 0.084 um on M5, 0.032 x 0.069 um on
+M7 and the same turned on M4 and M6. The LEF abstract of the hand-off holds
+the exact positions and takes precedence over this table.
+
+Supply and power grid
+---------------------
+
+The block has one supply, VDD and VSS, with no power switch, no retention and
+no second domain. Its supply pins are the M7 straps of the top's mesh, a VSS
+and a VDD strap 0.544 um wide and 0.544 um apart in every 10.8 um, running
+north to south over the whole core. Below them the top has rails on M1 and
+M2, M5 straps every 5.4 um, M6 straps every 8.64 um and M5 straps of its own
+over each SRAM, and the M7 mesh lands on the engines' M6 supply pins
+(Floorplan, the Power grid sections of Engine and Top).
+
+The chip must join every M7 strap from its own M8 straps. Sign-off holds each
+of the top's M7 pin shapes at the ideal supply, so the drop figures under IR
+drop hold only when the chip feeds all of them. The workload draws about
+419 mA on average (293.3 mW at 0.7 V, run t14). Neither peak current nor
+dynamic drop has been analyzed.
+
+Routing over the block
+----------------------
+
+The top uses every layer from M1 to M7 over its whole outline. Its signals
+run on M2 to M7, with 181,722 um of wire on M7 alone in run t14, and its
+supply mesh takes about 15% of the M7 tracks outside the engines. The chip
+must therefore keep its own wires and shapes on M7 and below outside the
+outline, and may route over the block on M8 and M9, where nothing of the
+block lies (sign-off's routing check of run t14 found no net above M7). The
+chip reaches a signal pin from outside the outline on the pin's own layer.
+
+Inside, the engines route up to M6 and leave a third of their M6 tracks to the
+top's crossbar and bus wires (Floorplan, section M6 reservation). The top
+covers them, so this does not concern the chip.
 
 Clocks
 ------
 
-``clk_core`` comes from the chip PLL at 1.125 GHz. The block makes
-``clk_mem`` and ``clk_cfg`` itself, so the chip supplies no divided clock.
-Both divided clocks rise on ``clk_core`` rising edges, and the chip learns
-their phase through ``div_sync``.
+``clk_core`` comes from the chip PLL at 1.125 GHz and is the only functional
+clock that the chip supplies. The block makes ``clk_mem`` (562.5 MHz, for the
+AXI ports) and ``clk_cfg`` (281.25 MHz, for the register port) itself with
+integrated clock gates on the ``clk_core`` tree, enabled one cycle in two and
+one in four. Each divided clock rises on a ``clk_core`` rising edge and is
+high for that edge's high phase, so the PLL's duty cycle carries into them,
+and their paths to ``clk_core`` are ordinary single-cycle paths. The block is
+timed with 25 ps of setup and 8 ps of hold uncertainty on ``clk_core``
+(Godwit-HTE specification, section Clocks and modes), and the PLL's jitter and
+the chip's variation at the pin must fit in them.
 
-- Pulse ``div_sync`` for one ``clk_core`` cycle while the resets are held.
-  Both divided clocks rise two ``clk_core`` edges after the edge that samples
-  it. Before the first pulse their phase is undefined.
-- Drive the AXI ports and the register port from registers clocked on the
-  same phase, which the chip's quarter-rate management fabric already has.
-- Hold ``scan_mode`` at each value for at least four ``clk_scan`` cycles, and
-  keep ``clk_scan`` low or running when it is not used.
-- Keep ``rst_core_n`` high during scan shift. The core reset also clears the
-  scan side of the clock switch, so while it is held no clock reaches the
-  scan registers.
-- Keep ``clk_core`` running during scan shift. The divider phase lives in
-  registers that run on ``clk_core`` and are not on the chains, and it is
-  lost if ``clk_core`` stops.
+``div_sync`` sets the phase of the divided clocks. If it is 1 at ``clk_core``
+rising edge n, both divided clocks rise at edge n + 2, and from then on at
+every second and every fourth edge. The chip pulses it for one ``clk_core``
+cycle while the resets are held, two edges before an edge at which its own
+half-rate clock (the memory controller's) and quarter-rate clock (the
+management fabric's) both rise, so that each port and its partner run on the
+same edges. Before the first pulse the divided clocks may be stopped or run
+at any phase, but they never carry a short pulse. The phase lives in
+registers that run on ``clk_core``, have no reset and stay off the scan
+chains, so it survives every reset and scan shift as long as ``clk_core``
+keeps running. A second pulse at the same phase changes nothing, and a pulse
+at another phase must never be given during traffic.
+
+``clk_scan`` (100 MHz) is used only in scan shift, where a glitch-free switch
+drives the whole tree from it. In functional operation it reaches only the
+scan side of that switch. It may be held low or left running when it is not
+used, but it must run for four cycles on both sides of every change of
+``scan_mode`` (see Scan).
+
+The port budgets count from the mean arrival of their clock at the block's
+registers, so the chip needs the mean arrival at each corner and the skew
+around it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival SS, TT, FF (ps)
+     - Port registers, most from the mean at SS (ps)
+     - Latest register SS, FF (ps)
+     - Skew SS, FF (ps)
+   * - clk_core
+     - 468.5, 356.6, 293.8
+     - 16.8 of 12 registers (at most 44.4)
+     - 531.2, 341.3
+     - 46.2, 38.4
+   * - clk_mem
+     - 461.7, 349.2, 286.6
+     - 13.2 of 4,665 registers (at most 88.9)
+     - 515.0, 320.2
+     - 26.1, 22.3
+   * - clk_cfg
+     - 474.9, 360.8, 296.9
+     - 1.5 of 80 registers (at most 177.8)
+     - 507.7, 314.3
+     - 3.9, 2.5
+   * - clk_scan, shift
+     - 487.2, 369.9, 304.2
+     - 15.4 of 4,750 registers (at most 500)
+     - not reported
+     - 46.2, 43.1
+
+Arrivals count from the clock pin, the ``clk_core`` pin for the divided
+clocks. The mean arrivals and the port registers' spread around them come from
+the sign-off of run t14, and the latest arrival and the skew over every
+register, the engines' included, from the flat timing of run t12 on the same
+layout, against limits of 600 ps (700 ps for the divided clocks) and 100 ps.
+At the register pairs that cross between ``clk_core`` and a divided clock the
+skew is 37.6 ps to ``clk_mem`` and 16.8 ps to ``clk_cfg`` at SS (39.6 and 7.9
+ps at FF), against 80 ps. In functional operation ``clk_scan`` reaches the
+switch's own registers after about 26 ps at SS (run t14).
+
+Port budgets
+------------
+
+The outside delays are the specification's, and the block keeps the rest of
+each cycle. Each budget counts from the mean arrival of the port's clock at
+the block's registers, so a chip register that launches into the block or
+captures from it should see its clock at about that time, as if the block's
+clock pin had the mean arrival as its insertion delay. With the period P, the
+setup uncertainty U and the outside delay D, the block's share is P - U - D.
+Every minimum delay is 0, so the chip must hold an input until the mean
+arrival of its clock, and an output may change from that arrival on. Inputs
+are timed as driven by ``BUFx4_ASAP7_75t_R`` and outputs with a load of 4 fF
+(Timing constraints, section Top port budgets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Chip, input (ps)
+     - Chip, output (ps)
+     - Block (ps)
+   * - ``qry<e>_valid``, ``qry<e>_data``, ``res<e>_ready``
+     - clk_core
+     - 400
+     -
+     - 463.9
+   * - ``qry<e>_ready``
+     - clk_core
+     -
+     - 355
+     - 508.9
+   * - ``res<e>_valid``, ``res<e>_data``
+     - clk_core
+     -
+     - 400
+     - 463.9
+   * - ``div_sync``
+     - clk_core
+     - 400
+     -
+     - 463.9
+   * - ``axi<e>_*``
+     - clk_mem
+     - 890
+     - 980
+     - 837.8 at inputs, 747.8 at outputs
+   * - ``cfg_*``
+     - clk_cfg
+     - 1,780
+     - 1,780
+     - 1,675.6
+   * - ``scan_in``, ``scan_out`` in func
+     - clk_core
+     - 100
+     - 100
+     - 763.9
+   * - ``scan_in``, ``scan_out`` and every functional port in shift
+     - clk_scan
+     - 5,000
+     - 5,000
+     - 4,900
+
+Nothing outside uses the scan ports in functional operation. Their 100 ps
+only keeps them timed, because each chain ends on a functional register and
+``scan_out`` toggles in traffic. In shift every functional port shifts with
+the chains and is timed like the scan pins.
+
+The resets have no port budget. Each is asynchronous, and its assertion is
+bounded from the pin to one cycle of its domain (888.889, 1,777.778 and
+3,555.556 ps), output budgets included, so ``rst_core_n`` reaches
+``qry<e>_ready`` within 534 ps and ``res<e>_valid`` within 489 ps and no
+transfer is offered or taken at the next edge. The release is timed by the
+block's synchronizers, so the chip may drive the resets from any clock. The
+tightest path of the block is ``rst_core_n`` to ``res3_valid``, across the
+die to engine 3, which met by 15.0 ps at SS in the sign-off of run t14, and
+``div_sync`` met by 36.3 ps.
 
 Resets
 ------
 
-The three resets may be asserted at any time and are released synchronously
-inside the block. ``rst_mem_n`` is the AXI reset of all four channels and must
-be the same reset that the memory controller sees on those channels. A reset
-of one domain alone keeps the others running, with the effects given in the
-interface document, "Resets".
+The block comes up in this order, which the testbench follows.
 
-AXI
----
+#. From power-up, hold all three resets asserted, run ``clk_core``, hold
+   ``scan_mode`` and ``scan_en`` at 0 and keep the host streams and the
+   register port idle.
+#. Pulse ``div_sync`` for one ``clk_core`` cycle, at the phase given under
+   Clocks.
+#. Release ``rst_core_n`` no earlier than eight ``clk_core`` cycles after its
+   assertion, and ``rst_mem_n`` and ``rst_cfg_n`` no earlier than eight
+   cycles of their own clock after the divided clocks start at edge n + 2.
+   The testbench releases all three together, 40 core cycles after the pulse.
+   ``rst_mem_n`` must be the reset that the memory controller sees on the
+   four channels.
+#. Write ``BASE`` and the 64 ``MATRIX`` rows, which have no reset value, and
+   clear ``STATUS``.
+#. Clear every bucket of all four replicas to zero before the first query.
 
-Every transfer is one beat of 64 bytes. The optional AXI4 signals are absent,
-so the controller ties ``ARLEN``, ``ARSIZE``, ``ARBURST``, ``AWLEN``,
-``AWSIZE``, ``AWBURST``, ``WSTRB`` and ``WLAST`` to the values that the
-protocol gives them when absent, and uses one ID for reads and one for
-writes. The controller must return reads in order. The table must be cleared
-to zero in all four replicas before traffic starts.
+The four-state reset check on the final netlists passes the first three steps,
+and it fails when ``div_sync`` is left out or one reset is released before its
+clock has run (run t12). Afterwards any reset may be asserted at any time, and
+it must be held for at least eight cycles of its own clock. A reset of one
+domain alone keeps the others running (Godwit-HTE interface, section Resets,
+which gives the detail).
+
+============  ============================================================
+Reset alone   What it does
+============  ============================================================
+rst_core_n    Queries, results and updates in flight are lost and
+              ``STATUS.CORE_RESET`` is set. The channels drop the responses
+              still owed to the lost reads before they issue new ones.
+              ``BASE`` and ``MATRIX`` are kept.
+rst_mem_n     The channels reset with the memory controller. Every read and
+              update waiting on a channel ends with ERROR, and
+              ``STATUS.MEM_RESET`` and every ``STATUS.STALE`` bit are set.
+              Traffic resumes by itself.
+rst_cfg_n     The register port returns to idle and drops an access in
+              progress without ``cfg_ack``. ``STATUS`` is cleared, and
+              ``BASE``, ``MATRIX`` and traffic are untouched.
+============  ============================================================
 
 Scan
 ----
 
-The block has sixteen chains from ``scan_in[i]`` to ``scan_out[i]``. Chain
-``i`` passes through engine ``i / 4``. Scan shift needs ``scan_mode = 1`` and
-``scan_en = 1`` and a running ``clk_core``.
+The block has sixteen chains from ``scan_in[i]`` to ``scan_out[i]``. Chain i
+runs through a sixteenth of the top's 11,646 scan flops, those of column
+i / 4, then through engine i / 4's chain i % 4 of 3,367 or 3,368 flops, and
+ends on two top flops by the west edge. The final netlist of run t12 has
+these lengths, and on the chains marked inverted ``scan_out[i]`` gives the
+complement of the bit shifted in.
 
-Physical
---------
+======  ================  ================  ================  ================
+Engine  Chain 4e          Chain 4e + 1      Chain 4e + 2      Chain 4e + 3
+======  ================  ================  ================  ================
+0       4,094             4,096             4,095, inverted   4,096
+1       4,095, inverted   4,096             4,095, inverted   4,096
+2       4,094             4,096             4,095, inverted   4,096
+3       4,095, inverted   4,096             4,095, inverted   4,096
+======  ================  ================  ================  ================
 
-The top routes to M7 and the engines to M6. Over each engine the top uses a
-third of the M6 tracks for the crossbar and the AXI buses. The static drop
-limit of 3% is shared as 1% inside an engine and 2% in the top, so the chip's
-own grid must hold its drop to the block's supply pins within the chip's
-budget on top of these.
+Shift needs ``scan_mode`` and ``scan_en`` at 1, ``clk_scan`` at 10 ns and
+``clk_core`` running. The testbench's ``scan_shift`` run enters and leaves
+shift as follows, and no other sequence has been verified.
+
+#. Let traffic finish and keep the host streams idle.
+#. Assert ``rst_mem_n`` and keep it asserted through shift, so that no AXI
+   transfer is offered from shifted data. Keep ``rst_core_n`` high, since the
+   core reset also clears the scan side of the clock switch and no clock
+   would reach the scan registers. Keep ``clk_core`` running, since the
+   divider phase is lost if it stops.
+#. Start ``clk_scan``. After at least four of its cycles raise
+   ``scan_mode``, and after four more raise ``scan_en``.
+#. Shift. ``scan_in``, ``scan_en`` and ``scan_mode`` change only while
+   ``clk_scan`` is low (the testbench moves them a quarter period after its
+   falling edge).
+#. Lower ``scan_en``, lower ``scan_mode`` at least four ``clk_scan`` cycles
+   later, and keep ``clk_scan`` running for four more.
+#. Assert ``rst_core_n`` and ``rst_cfg_n``, then release all three resets
+   without a new ``div_sync``. The divided clocks resume at the phase that the
+   first pulse set, with no short pulse. Write ``BASE`` and ``MATRIX`` again,
+   because shift changes every register on the chains.
+
+During shift ``qry<e>_ready``, ``res<e>_valid`` and ``cfg_ack`` follow the
+shifted data, so the host and the fabric must ignore them. In shift,
+sign-off found +85.8 ps of setup slack at SS and +4.2 ps of hold at FF (run
+t14). It times only the two modes ``func`` and ``shift``, and the cycles with
+``scan_mode`` at 1 and ``scan_en`` at 0 on the way in and out are not a timed
+mode, so the block offers no timed capture for test patterns.
+
+IR drop
+-------
+
+The static drop limit of 3% of the supply on each rail is shared between the
+levels, because the top feeds the engines through its own grid and the drops
+add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - Engine, from its M6 pins to its cells
+     - 1%
+     - 0.56%
+     - 0.51%
+     - e07
+   * - Top, from its M7 pins to its cells, the SRAM pins and the engine pins
+     - 2%
+     - 1.08%
+     - 1.25%
+     - t14
+   * - Both, at an engine's cells, at most
+     - 3%
+     - 1.64%
+     - 1.76%
+     - e07, t14
+
+Both analyses are static, with ideal supplies at the level's pins and the
+workload's power at TT, and the top counts each engine with the 29.3 mW of
+its own run. The chip's drop from its bumps to the block's M7 pins is not in
+these figures and comes out of the chip's own budget.
+
+Power
+-----
+
+The block takes 293.3 mW at TT in functional operation on the sustained
+workload, in which all four engines are offered a query every cycle and 2% of
+them are updates (sign-off of run t14, ``workload`` run of the testbench,
+3,478 to 7,031 ns, which is 3,997 core cycles).
+
+=================================================  ==========
+Part                                               Power (mW)
+=================================================  ==========
+Top's own cells (clock tree 7.7, leakage 2.1)      28.8
+Four engines, 29.3 each (run e07)                  117.2
+16 SRAMs, from their Liberty views                 51.3
+16 SRAMs, from the specification's figures         96.0
+Total                                              293.3
+=================================================  ==========
+
+Sign-off counts each SRAM with both its Liberty view and the specification's
+figure (8, 5 and 3 mW for the three sizes), so the SRAMs' share errs high.
+The activity comes from a simulation without cell delays, so glitch power is
+left out.
+
+Throughput, latency and update rate
+-----------------------------------
+
+Each engine issues at most one bucket read every two core cycles, one 64-byte
+read per ``clk_mem`` cycle on its channel. That is 562.5 million lookups a
+second for each engine, 2.25 billion for the block, and 36 GB/s of reads on
+each channel. The 256-entry FIFOs keep that rate up to 455 ns of memory read
+latency (Godwit-HTE specification, section Throughput and memory sizes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Measured
+     - Run of the testbench
+   * - Core cycles for each bucket read, worst engine
+     - at most 2.0
+     - 2.00
+     - ``workload`` (sign-off of t14)
+   * - Acceptance to the ``clk_mem`` edge that loads AR
+     - at most 8 core cycles
+     - search 3 or 4, update 6 or 7
+     - ``latency`` (sign-off of t14)
+   * - Reads outstanding on a channel
+     - at most 256
+     - 169 at 300 ns read latency, 256 at 600 ns with a read every 2.82
+       cycles
+     - ``workload`` and ``write_stall`` (sign-off of t14)
+
+The rest of a search's latency is the memory's read latency and the return
+through the response FIFO, the compare and the result register, and no run
+states it as a figure.
+
+Updates are bounded by the 16 in-flight entries of each owner. An update is
+in flight for a bucket read and the slowest replica's write, about 700 core
+cycles at 300 ns of memory latency, so the block completes at most about
+0.09 updates per core cycle, about 100 million a second. At the full search
+rate that is about 4% of the queries, and the bound falls as the memory's
+latency grows. Above it updates wait in the engine that took them, searches
+pass them, and a full update queue holds ``qry<e>_ready`` at 0 (Godwit-HTE
+interface, section Throughput and the update rate). Every update writes all
+four replicas, so a write stall on one channel stops the updates of every
+owner.
+
+Estimates and what the checks leave out
+---------------------------------------
+
+- The SRAMs have one timing view, typical at 0.7 V and 25 C, which serves
+  every corner with a derate of 10%. Every path through an SRAM, the top's
+  slack at SS and FF and the top's Liberty views rest on it.
+- The kit holds no layout for the SRAMs, so the top's GDS has them as empty
+  cells, and DRC and LVS see only their LEF pins.
+- Power and IR drop are estimates. The SRAMs count only with their Liberty
+  views and the specification's figures, the activity has no glitches and
+  the drop is static.
+- DRC runs on windows that sign-off draws, 40 of 196 for the engine (run
+  e07) and 325 of 1,624 for the top (run t14). Markers in rules that stock
+  blocks break too are not judged (15,717 in 9 rules and 155,433 in 16).
+- ASAP7 has no LVS deck. LVS traces the metal and vias of the GDS to the
+  cells' pins and extracts no device, and the top's run traces each engine to
+  its pins, which the engine's own run (e07) traces inside.
+- The top's sign-off times the engines by their Liberty views. The flat timing
+  of both final netlists with their parasitics (run t12) covers the paths
+  between the levels, in both modes at SS and FF.
+- The kit has one set of RC rules, so the wire parasitics are the same at
+  every corner.
+- Equivalence was proved with ``scan_mode`` and ``scan_en`` at 0 and left
+  ``scan_out`` out. The chains are checked by a flush through all sixteen on
+  the final netlists (run t12).
+- The top's one surviving mutant, the ``clk_mem`` gate's test enable stuck at
+  0, acts only in shift and no test detects it yet (Godwit-HTE verification,
+  section Coverage and mutants).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff/hte_engine``
+and ``build/handoff/hte_top``, each from its level's final database, and
+reads them back (below). The views are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files (``LEVEL`` is ``hte_engine`` or ``hte_top``)
+     - Contents
+   * - GDS
+     - ``LEVEL.gds``
+     - the layout with the kit's cell layouts; the top's holds the engine's
+   * - LEF
+     - ``LEVEL.lef``
+     - the abstract: size, pins, supply pins and obstructions
+   * - Liberty
+     - ``LEVEL_slow.lib``, ``_typical``, ``_fast``
+     - a timing model of the level in functional mode at each corner
+   * - Verilog
+     - ``LEVEL.v``, ``LEVEL_pg.v``
+     - the final netlist without and with supply pins
+   * - SPEF
+     - ``LEVEL_slow.spef``, ``_typical``, ``_fast``
+     - the level's parasitics, the engines' not included in the top's
+   * - SDC
+     - ``LEVEL_MODE_CORNER.sdc``
+     - the constraints of one mode (``func``, ``shift``) at one corner
+
+The engine's abstract and timing models are the ones the top was built
+with. Its abstract blocks M1 to M6 over the whole engine, except the
+lowest third of every M6 period, which stays open for the top's wires.
+The top's abstract blocks M1 to M7 over the whole die, so a chip routes
+over the top on M8 and M9 only. Its pins are those of the floorplan: the
+query and result streams on the north edge and the AXI masters on the
+south edge, on M5 and M7, and the clocks, resets, register port, divider
+phasing and scan ports on the west edge, on M4 and M6. VDD and VSS are
+pins on the M7 straps, every 10.8 um across the die.
+
+The FIFO SRAMs of the kit have no layout, so they are empty cells in the
+top's GDS and must be replaced by the memories' own layouts at chip
+assembly. They also have a typical timing view only, which the top's
+flow uses at every corner with a cell derate of 0.90 early and 1.10 late.
+The figures of the top's timing models are therefore estimates, those of
+paths through the SRAMs above all, and each model's header says so.
+
+The netlist without supply pins leaves out tap, decap and filler cells,
+as timing tools expect. The one with supply pins keeps them, for LVS and
+power analysis. The kit's extraction rules have a single RC corner, so
+the three SPEF files of a level hold the same parasitics up to the last
+digits, each extracted in the session of its corner.
+
+Constraints
+~~~~~~~~~~~
+
+Each SDC stands alone: clocks, generated clocks, case analysis, derates,
+uncertainty, port budgets and every exception with its reason, as in
+``constraints/``, and no file is sourced. Port budgets count from the mean
+clock arrival at the registers, which the project's constraints find in
+the built tree at run time. In the hand-off SDC this arrival is a number,
+measured on the final database of the level at the file's corner and
+given in a comment: an input delay is the budget plus the arrival, an
+output delay the budget less it. For a generated clock (``clk_mem``,
+``clk_cfg``) the timer adds the clock's arrival at its gate itself, so
+that part is taken off. The last line propagates every clock, because
+the tree is built.
+
+The timing models state every arc against ``clk_core``, the AXI and
+register-port arcs included, with the divider gates' delay in them. The
+chip times those ports with a multicycle of two (AXI) and four (register
+port) ``clk_core`` cycles, as the divided clocks run. The models' clock to
+output arcs are written without the derate, which the chip applies to
+them as to any cell (0.95 early and 1.05 late in these constraints); their
+setup and hold arcs hold it already. The timing tool leaves path
+exceptions with ``-through`` or ``-to`` out of a model, so the models may
+be tighter than the block.
+
+Read-back checks
+~~~~~~~~~~~~~~~~
+
+``make handoff`` reads every view back with a tool other than the one that
+wrote it, and fails on any fault. ``make handoff-fails`` shows each check
+failing on a broken copy of a view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it reads
+     - What must hold
+   * - layout
+     - the LEF through KLayout, the GDS through the check's own reader, the
+       final DEF
+     - size equal to the die; every pin of the DEF, with its layer and
+       shape; VDD and VSS on the supply layer; the open share of each
+       layer; the GDS's top cell named as the macro, its outline the die,
+       a label for every pin, and a cell for every master (the SRAMs
+       alone without layout)
+   * - timing
+     - the netlist, SPEF and SDC of a level in OpenSTA, the top with the
+       engine's timing models, every mode and corner
+     - no error; no warning while the SDC is read; every object query of
+       the SDC matches something; every driver with loads has parasitics;
+       setup and hold met; the level's own timing models read, with every
+       pin of the DEF, and the top's marked as estimates
+   * - flat comparison
+     - the top's timing models at slow and fast against flat timing of
+       the same netlists and parasitics
+     - a report of the differences at the ``clk_core`` ports, in
+       ``build/handoff/hte_top_flat_comparison.txt``
+
+On the final databases that run t14 signed off, every check passes. The
+read-back timing meets setup by 2.2 ps in the engine and 36.1 ps in the
+top at the slow corner, and hold by 9.4 ps and 10.5 ps at the fast one,
+where sign-off read 17.2 and 15.0 ps, and 5.7 and 10.1 ps. The two differ
+in their parasitics, and in how a port budget counts from the clock:
+sign-off counts from a reference register and credits the clock path that
+it shares with the path's own register, while the hand-off SDC counts
+from a fixed number. At the ``clk_core`` ports the top's timing models
+agree with flat timing of the same netlists within 1 ps for setup and
+hold, and within 1.4 ps (latest) and 5.8 ps (earliest) for clock to output
+once the derate is applied.

@@ -107,6 +107,8 @@ Other targets:
 | `make final-pictures readme-picture` | pictures of both levels' final layouts, and the README's pictures |
 | `make signoff` | both levels from a clean checkout, the sign-off command at each level, and the own checks |
 | `make check-flat check-final` | own checks on the final netlists: flat timing and clocks; scan shift, four-state reset and SLVT |
+| `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, LEF, Liberty, netlists, SPEF and SDC at each corner), read back and checked; `HANDOFF_THREADS=N` sets the sessions' threads |
+| `make handoff-fails` | each hand-off check shown failing on a broken copy of a view |
 | `make check-scan check-vt check-reset-x-netlist` | own checks on the placed netlists |
 
 Documents
