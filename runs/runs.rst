@@ -97,6 +97,17 @@ this file.
      - 0 (router)
      - 59,277 without taps
      - 9,404
+   * - e08
+     - 2026-12-21
+     - hte_engine
+     - final database, sign-off's timing checks; not landed
+     - +1.7 (flow), +20.9 (sign-off)
+     - 0
+     - -2.4 (FF, flow), -2.0 (shift, FF, sign-off)
+     - 0
+     - 0 (router)
+     - 60,322 without taps
+     - 9,460
    * - t01
      - 2026-12-20
      - hte_top
@@ -261,4 +272,37 @@ this file.
      - not run
      - not run
      - 102,405 without fill and taps, by kind
+     - not counted
+   * - t16
+     - 2026-12-21
+     - hte_top
+     - global route, stopped
+     - -27.9 (clock tree)
+     - -0.08
+     - not run
+     - 228,285 tracks after 12 iterations
+     - not run
+     - not counted
+     - not counted
+   * - t17
+     - 2026-12-21
+     - hte_top
+     - global route, failed
+     - -37.6 (clock tree)
+     - -0.05
+     - not run
+     - 24,059 tracks
+     - not run
+     - not counted
+     - not counted
+   * - t18
+     - 2026-12-21
+     - hte_top
+     - repair on global routes, stopped
+     - -387.3 (global route, repaired)
+     - -63.9
+     - not run
+     - 2,395 tracks, none short
+     - not run
+     - not counted
      - not counted
