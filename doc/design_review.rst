@@ -6,8 +6,8 @@ it and who worked concrete cases through it. A second review of the plan
 added cases S1 to S4. Each row gives the failing case, its severity, the fix
 now in the specification (or the reason for none) and the test or run that
 covers it. Test names are runs of the top-level testbench (``+test=NAME``)
-unless another script is named. Where a run is not yet in place, the row says
-so.
+unless another script is named. Rows covered by a layout run name that
+run.
 
 .. list-table::
    :header-rows: 1
@@ -127,8 +127,17 @@ so.
      - moderate
      - SRAM clock pins may run up to 60 ps early, within the 80 ps crossing
        limit, and the remaining hold cells are budgeted in the top's area.
-     - Not yet run: hold-buffer count and the crossing-skew script at the
-       top's first clock tree
+     - Run t12, whose layout t14 signed off. The final top holds 27,479
+       hold buffers for both modes and every endpoint, 20,223 after the
+       clock stage and 7,256 more from routing, against the 14,000 that this
+       row feared at the SRAM inputs alone. All
+       the top's own cells, these included, take 12,757 um2 (sign-off's
+       cell area, t14) in a core of 155,806 um2 whose size the engines and
+       the bands set. The SRAMs' worst hold slack at FF in the flow is
+       +14.8 ps. Flat timing (``make check-flat``) measured a crossing skew
+       of 37.6 ps between ``clk_core`` and ``clk_mem`` over 51,638 register
+       pairs, and 16.8 ps with ``clk_cfg``, against 80 ps. Sign-off's hold
+       WNS at FF is +10.1 ps (t14).
    * - S1
      - An RRESP error had no storage between the AXI port and the compare
        stage, because both FIFO words are full.
@@ -159,4 +168,8 @@ so.
      - None needed. The sign-off command adds each hardened block's own
        workload power at its instances in the top's drop analysis, and the
        limit is shared as 1% in the engine and 2% in the top.
-     - Not yet run: the top's drop analysis
+     - Run t14. With the engine's own sign-off report in place, each
+       engine counts with its run's 29.3 mW, and the drop is 1.08% on VDD
+       and 1.25% on VSS against 2%. The first run of t14, which met no
+       engine report, read 0.84%, so the engines count only when their
+       report is present.

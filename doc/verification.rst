@@ -256,10 +256,13 @@ on the age of the oldest open query.
        from a core edge in each round. Two entries and exits with 20 to 32
        shift cycles of random ``scan_in``, four ``clk_scan`` cycles at least
        around every ``scan_mode`` change. The register port must move on
-       at least four ``clk_scan`` edges of each shift. Then the core and register-port resets, all three released with
-       no new ``div_sync``, a new BASE and matrix, and checked traffic on the
-       testbench's original ``clk_mem`` and ``clk_cfg`` phase. Every AXI and
-       register-port change is judged by event time throughout.
+       every ``clk_scan`` edge of each shift, and ``clk_mem`` must pass every
+       ``clk_scan`` edge of the memory-reset releases that follow it
+       (described below). Then the core and register-port resets, all three
+       released with no new ``div_sync``, a new BASE and matrix, and checked
+       traffic on the testbench's original ``clk_mem`` and ``clk_cfg``
+       phase. Every AXI and register-port change is judged by event time
+       throughout.
      - Scan shift, Resets
      - R9, S3
 
@@ -283,6 +286,34 @@ stands between entry 12 and the low entries in both cases, so the order bit
 of each pair of entry 12 with a lower entry is tested both ways. On copies
 of the RTL with the order bit of entry 12 and one lower entry stuck at 0,
 stuck at 1 or inverted, ``update_heavy`` failed in all 36 cases.
+
+Divided clocks in scan shift
+----------------------------
+
+In scan mode the clock switch hands the tree to ``clk_scan``, and the test
+enable of both divider gates must pass every ``clk_scan`` edge, whatever the
+gate enables, which keep running on ``clk_core``. A gate that followed its
+enable instead would pass about half of the edges for ``clk_mem`` and a
+quarter for ``clk_cfg``. ``scan_shift`` checks both clocks from the ports.
+The register port, which reads ID back to back, must change on every
+``clk_scan`` edge of each shift. On a copy of the RTL with the ``clk_cfg``
+gate's test enable tied to 0, it changed on 5 of the first shift's 20 edges
+and ``scan_shift`` failed. The earlier bound of four changes in a shift
+would have passed that copy.
+
+No port moves with ``clk_mem`` while ``rst_mem_n`` is held, so the memory
+side is checked through its reset synchronizer, which has two stages. After
+each shift, with ``scan_en`` at 0 and ``scan_mode`` still 1, the testbench
+releases ``rst_mem_n`` for exactly two ``clk_scan`` edges and asserts it
+again before the third. ``rready`` and ``bready`` must still be 0 on every
+channel after the first edge and 1 after the second. No other ``clk_mem``
+register leaves reset in that time, so nothing is offered from shifted data
+in a netlist either, and ``scan_shift`` passed on the final netlist of run
+t12 from the four starts of sign-off's gate-level check. Each shift is
+followed by four such releases, three ``clk_scan`` cycles apart, which moves
+each one by 7/8 of a ``clk_mem`` period against the gate enable, and a run
+has 24 of them. The per-cycle checks of ``rready`` and ``bready`` count the
+testbench's own ``clk_mem`` edges, so they stay off for these releases.
 
 Crossbar assertions in scan shift
 ---------------------------------
@@ -332,22 +363,26 @@ so CI fails when either level falls below the bar.
 ======  ==================  ==================  ===================================
 Level   Lines               Branches            Mutants caught
 ======  ==================  ==================  ===================================
-Top     99.8% (828 of 830)  99.7% (335 of 336)  29 of 30, and 20 of 20 in control
+Top     99.8% (848 of 850)  99.7% (347 of 348)  30 of 30, and 20 of 20 in control
 Engine  100%                100%                28 of 30, and 19 of 20 in control
 ======  ==================  ==================  ===================================
 
-The top's figures come from its full sign-off in run t14, and the engine's
-from its full sign-off in run e07, repeated with the same figures on the
-present testbench. The two lines and the branch left at the top are the
-flush answer of a write channel (``hte_channel_write``, lines 121 and 122),
-which no run reaches. At the top the turnovers of ``update_heavy`` catch an
-inverted allocation of entry 12 in the owner's age order, which survived
-before, when the top caught 28 of 30. The one survivor left is the test
-enable of the ``clk_mem`` clock gate stuck at 0, which no run detects: in
-scan shift the bench holds the memory side in reset, so that no AXI transfer
-is offered from shifted data, and no port moves with ``clk_mem`` there. A
-test for it is still owed; it needs a port that follows ``clk_mem`` through
-shift. The bars are 26 of 30, and 14 of 20 in control logic.
+The top's coverage comes from its full sign-off in run t14, and its mutant
+figures from the mutant check on the present testbench
+(``signoff run signoff/hte_top.toml --only bench,mutants``), which drew the
+same 50 mutants as t14. The engine's figures come from its full sign-off in
+run e07, repeated with the same figures on the present testbench. The two
+lines and the branch left at the top are the flush answer of a write
+channel (``hte_channel_write``, lines 121 and 122), which no run reaches.
+
+At the top the turnovers of ``update_heavy`` catch an inverted allocation
+of entry 12 in the owner's age order, which survived when the top caught 28
+of 30. The test enable of the ``clk_mem`` clock gate stuck at 0 survived
+t14, where the top caught 29 of 30, because no port moved with ``clk_mem``
+in scan shift. The memory-reset releases of ``scan_shift`` now catch it in
+the first shift of the run, where no channel opened after two ``clk_scan``
+edges in any of the four releases (section Divided clocks in scan shift).
+The bars are 26 of 30, and 14 of 20 in control logic.
 
 Running
 -------

@@ -1,25 +1,47 @@
 #!/usr/bin/env bash
-# Checks run on every landing; prints one line per step and a closing count.
+# Checks run on every landing, side by side where they are independent; prints
+# a line as each step ends, then every step in a fixed order and a closing count.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 logs=build/ci
 mkdir -p "$logs"
-jobs=${CI_JOBS:-4}
-passed=0
-failed=0
+rm -f "$logs"/*.status
+top_jobs=${CI_TOP_JOBS:-5}
+jobs=${CI_JOBS:-3}
+started=$SECONDS
 
+# Independent steps run side by side, so a step writes its exit status and
+# time to NAME.status and the summary below reads them in a fixed order.
 step() {
   local name=$1
   shift
   local start=$SECONDS
-  if "$@" > "$logs/$name.log" 2>&1; then
-    echo "PASS  $name  $((SECONDS - start)) s"
-    passed=$((passed + 1))
+  "$@" > "$logs/$name.log" 2>&1
+  local status=$?
+  echo "$status $((SECONDS - start))" > "$logs/$name.status"
+  if [ $status -eq 0 ]; then
+    echo "PASS  $name  $((SECONDS - start)) s (at $((SECONDS - started)) s)"
   else
-    echo "FAIL  $name  $((SECONDS - start)) s, see $logs/$name.log"
-    tail -n 15 "$logs/$name.log" | sed 's/^/      /'
-    failed=$((failed + 1))
+    echo "FAIL  $name  $((SECONDS - start)) s (at $((SECONDS - started)) s), see $logs/$name.log"
+  fi
+  return $status
+}
+
+# A step that reads what an earlier one builds fails without running when
+# that one failed, so that two builds never race for the same files.
+after() {
+  local needed=$1
+  local name=$2
+  local status
+  status=$(cut -d ' ' -f 1 "$logs/$needed.status" 2>/dev/null)
+  if [ "$status" = 0 ]; then
+    step "${@:2}"
+  else
+    echo "not run: step $needed failed" > "$logs/$name.log"
+    echo "1 0" > "$logs/$name.status"
+    echo "FAIL  $name  not run, because $needed failed"
+    return 1
   fi
 }
 
@@ -34,33 +56,61 @@ signoff_partial() {
   [ $status -eq 0 ] && grep -q '^SIGNOFF PARTIAL' "$log.full"
 }
 
-# reference model
-step reference python3 tests/test_reference.py
+steps=(reference signoff_top_function signoff_engine_function clocks reset_x engine_flow engine_early top_synthesis
+  top_early engine_vt vt_check_fails flat_check_fails)
 
 # testbench on the RTL, with coverage and mutants
 step signoff_top_function signoff_partial "$logs/signoff_top_function" \
-  signoff/hte_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_top_function
+  signoff/hte_top.toml --only lock,design,bench,coverage,mutants -j "$top_jobs" --out build/signoff/ci_top_function &
 step signoff_engine_function signoff_partial "$logs/signoff_engine_function" \
-  signoff/hte_engine.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_engine_function
+  signoff/hte_engine.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_engine_function &
 
-# clocks and reset behaviour in four states
-step clocks tests/clocks/run.sh
-step reset_x tests/reset_x/run.sh
+# reference model, clocks and reset behaviour in four states, own checks on bad input
+{
+  step reference python3 tests/test_reference.py
+  step clocks tests/clocks/run.sh
+  step reset_x tests/reset_x/run.sh
+  step vt_check_fails make --no-print-directory check-vt-fails
+  step flat_check_fails make --no-print-directory check-flat-fails
+  step count_cells_fails make --no-print-directory count-cells-fails
+} &
 
-# engine flow through global placement, floorplan check, equivalence
-step engine_flow make --no-print-directory ci-flow
+# Engine flow through global placement, floorplan check and equivalence, then
+# what reads the placed engine: its SLVT share and constraints and taps, and
+# beside these the top's synthesis on the placed engine's views and the top's
+# constraints
+{
+  step engine_flow make --no-print-directory ci-flow
+  after engine_flow engine_vt python3 scripts/check_vt.py build/hte_engine/placed.def
+  after engine_flow engine_early signoff_partial "$logs/engine_early" \
+    signoff/hte_engine.toml --early build/hte_engine/placed.def -j "$jobs" --out build/signoff/ci_engine_early &
+  after engine_flow top_synthesis make --no-print-directory ENGINE_VIEWS_STAGE=placed build/hte_top/synth.v
+  after top_synthesis top_early signoff_partial "$logs/top_early" \
+    signoff/hte_top.toml --early build/hte_top/synth.v -j "$jobs" --out build/signoff/ci_top_early
+  wait
+} &
 
-# constraints and taps of both levels
-step engine_early signoff_partial "$logs/engine_early" \
-  signoff/hte_engine.toml --early build/hte_engine/placed.def -j "$jobs" --out build/signoff/ci_engine_early
-step top_synthesis make --no-print-directory ENGINE_VIEWS_STAGE=placed build/hte_top/synth.v
-step top_early signoff_partial "$logs/top_early" \
-  signoff/hte_top.toml --early build/hte_top/synth.v -j "$jobs" --out build/signoff/ci_top_early
+wait
 
-# own checks on the placed engine
-step engine_vt python3 scripts/check_vt.py build/hte_engine/placed.def
-step vt_check_fails make --no-print-directory check-vt-fails
-step flat_check_fails make --no-print-directory check-flat-fails
-
+# summary in a fixed order; a step without a status file never finished
+echo
+passed=0
+failed=0
+for name in "${steps[@]}"; do
+  status=none
+  seconds=?
+  if [ -f "$logs/$name.status" ]; then
+    read -r status seconds < "$logs/$name.status"
+  fi
+  if [ "$status" = 0 ]; then
+    printf 'PASS  %-24s %5s s\n' "$name" "$seconds"
+    passed=$((passed + 1))
+  else
+    printf 'FAIL  %-24s %5s s, see %s\n' "$name" "$seconds" "$logs/$name.log"
+    tail -n 15 "$logs/$name.log" 2>/dev/null | sed 's/^/      /'
+    failed=$((failed + 1))
+  fi
+done
+echo "wall time $((SECONDS - started)) s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

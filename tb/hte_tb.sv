@@ -564,8 +564,9 @@ module hte_tb;
     end
     core_up_edges = (rst_core_n === 1'b1) ? core_up_edges + 1 : 0;
 
+    // the scan run's short memory-reset releases follow clk_scan, not these edges
     if (mem_edge)
-      mem_up_edges = (rst_mem_n === 1'b1) ? mem_up_edges + 1 : 0;
+      mem_up_edges = (rst_mem_n === 1'b1 && !scan_window) ? mem_up_edges + 1 : 0;
     else if (rst_mem_n !== 1'b1)
       mem_up_edges = 0;
     for (int channel = 0; channel < 4; channel++) begin
@@ -798,6 +799,7 @@ module hte_tb;
   int      scan_mode_fall_count = -100;
   int      shift_changes = 0;
   int      judged_changes = 0;
+  int      mem_trials = 0;
 
   always @(posedge rst_mem_n or negedge rst_mem_n)
     mem_reset_time = $realtime;
@@ -2103,13 +2105,52 @@ module hte_tb;
     scan_en = 1'b0;
     $display("cycle %0d: %0d clk_scan cycles of shift, the register port moved on %0d of them", cycle,
              shift_cycles, shift_changes);
-    if (shift_changes < 4)
-      scoreboard.fail($sformatf("the register port moved on %0d of %0d clk_scan edges in shift, so clk_scan hardly reached it",
+    if (shift_changes != shift_cycles)
+      scoreboard.fail($sformatf("the register port moved on %0d of %0d clk_scan edges in shift, so clk_cfg missed some",
                                 shift_changes, shift_cycles));
-    scan_cycles(5);
+    scan_cycles(1);
+    scan_memory_clock(4);
+    scan_cycles(1);
     scan_mode = 1'b0;
     scan_mode_fall_count = scan_rises;
     scan_cycles(6);
+  endtask
+
+  // clk_mem in scan mode, seen from rready and bready
+  // Every clk_scan edge must reach the clk_mem registers. The memory reset is
+  // released for two clk_scan edges, after which its two-stage synchronizer
+  // must have opened rready and bready on every channel, and is asserted
+  // again before a third edge. No other clk_mem register leaves reset, so
+  // the channels offer nothing from shifted data. The enable of the clk_mem
+  // gate runs on clk_core through scan mode, so a gate that relied on it
+  // would pass about half of the edges. Each trial lasts three clk_scan
+  // cycles, which moves it by 7/8 of a clk_mem period against that enable.
+  task automatic scan_memory_clock(input int trials);
+    int opened;
+    repeat (trials) begin
+      rst_mem_n = 1'b1;
+      @(posedge clk_scan);
+      #(SCAN_PERIOD_NS / 4.0);
+      opened = 0;
+      for (int channel = 0; channel < 4; channel++)
+        if (axi_rready[channel] !== 1'b0 || axi_bready[channel] !== 1'b0)
+          opened++;
+      if (opened > 0)
+        scoreboard.fail($sformatf("%0d channels open one clk_scan edge after the memory reset in scan mode", opened));
+      @(posedge clk_scan);
+      #(SCAN_PERIOD_NS / 4.0);
+      opened = 0;
+      for (int channel = 0; channel < 4; channel++)
+        if (axi_rready[channel] === 1'b1 && axi_bready[channel] === 1'b1)
+          opened++;
+      if (opened < 4)
+        scoreboard.fail($sformatf("%0d of 4 channels open two clk_scan edges after the memory reset in scan mode, so clk_mem missed a clk_scan edge",
+                                  opened));
+      scan_cycles(1);
+      rst_mem_n = 1'b0;
+      mem_trials++;
+      scan_cycles(1);
+    end
   endtask
 
   // Scan shift with the streams quiet. The memory side is held in reset
@@ -2183,6 +2224,7 @@ module hte_tb;
     wait_cycles(1500);
     quiesce();
     $display("%0d changes of the AXI and register ports judged against their clock edges", judged_changes);
+    $display("%0d memory-reset releases in scan mode judged against clk_scan edges", mem_trials);
   endtask
 
   // ------------------------------------------------------------------
