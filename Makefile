@@ -65,6 +65,7 @@ hte_top_BLACKBOXES := hte_engine
 hte_top_MACRO_LEFS := $(SRAM_LEFS) $(BUILD)/hte_engine/hte_engine.lef
 hte_top_MACRO_LIBS := $(SRAM_LIBS) $(BUILD)/hte_engine/hte_engine_slow.lib
 hte_top_VIEWS := $(ENGINE_VIEWS)
+hte_top_PLACE_SCRIPTS := flow/hte_top/reset.tcl
 
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 
@@ -96,7 +97,7 @@ $(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/floorplan.def &: $(BUILD)/$(1)/floorpl
 	$$(call layout,$(1),floorplan)
 
 $(BUILD)/$(1)/place.key: $(BUILD)/$(1)/floorplan.odb $(SDC_DEPS_$(1)) $(FLOW_LIB) \
-  $(addprefix flow/$(1)/,setup.tcl place.tcl) $($(1)_VIEWS) FORCE
+  $(addprefix flow/$(1)/,setup.tcl place.tcl) $($(1)_PLACE_SCRIPTS) $($(1)_VIEWS) FORCE
 	$$(call write_key,'$(TOOL_VERSIONS)' '$(DONT_USE)' $(THREADS))
 
 $(BUILD)/$(1)/placed.odb $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.v &: $(BUILD)/$(1)/place.key
@@ -198,7 +199,7 @@ TOP_FLOW = $(FLOW_LIB) flow/hte_top/setup.tcl flow/hte_top/back_end.tcl $(SDC_DE
   $(wildcard $(STAGE_HOOKS)/top_*.tcl)
 hte_top_MACRO_GDS := $(ENGINE)/final.gds
 
-$(TOP)/clock.key: $(TOP)/placed.odb $(TOP_FLOW) flow/hte_top/clock.tcl FORCE
+$(TOP)/clock.key: $(TOP)/placed.odb $(TOP_FLOW) flow/hte_top/clock.tcl flow/hte_top/sram_clocks.tcl FORCE
 	$(call write_key,$(BACK_END_KEY))
 
 $(TOP)/clock.odb $(TOP)/clock.def &: $(TOP)/clock.key

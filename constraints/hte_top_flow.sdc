@@ -10,12 +10,3 @@ unset_case_analysis [get_ports scan_en]
 # 100 MHz needs, so its tree is built for the functional clock.
 set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-
-# Scan ports in the flow
-# The flow keeps the functional scan ports at 0 ns outside, as in run t12,
-# whose layout this is. Their functional paths are a port buffer and a wire
-# with hundreds of ps to spare, so the 100 ps of sign-off cost nothing; but
-# any change to the constraints moves the timing-driven placement, and run
-# t13 showed that a moved placement can miss the raw reset path to engine 3.
-set_input_delay {*}$core -max 0 [get_ports scan_in]
-set_output_delay {*}$core -max 0 [get_ports scan_out]

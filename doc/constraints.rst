@@ -104,12 +104,9 @@ Every minimum delay is 0. Each scan chain ends on a functional register, so
 ``scan_out`` toggles in ``func`` too. Nothing outside uses the scan ports in
 ``func``, so we give both an outside delay of 100 ps there: they keep almost
 the whole core cycle, no port is left untimed, and the budget stays above
-0 ns, as sign-off's ``sdc`` check wants. The top's flow constraints keep
-0 ns on these two ports, so that its placement stays that of run t12 (see
-that run's and t14's records); their functional paths are a port buffer and
-a wire, with hundreds of picoseconds to spare either way. In
-``shift`` every functional port shifts with the chains, and we time it like
-the scan pins, at 5,000 ps against ``clk_scan``.
+0 ns, as sign-off's ``sdc`` check wants. The flow reads the same budgets.
+In ``shift`` every functional port shifts with the chains, and we time it
+like the scan pins, at 5,000 ps against ``clk_scan``.
 
 The functional inputs keep a minimum delay of 0 in ``shift`` as well. For
 scan shift the specification holds ``scan_mode`` and ``scan_en`` at 1, and
@@ -274,6 +271,13 @@ the engine's own 126 ps left the top 48 ps short (run t11). The engine's flow
 constraints therefore give its back end 70 ps from ``rst_async_n`` to
 ``res_valid`` and ``qry_ready`` once the tree stands. Sign-off judges the
 engine on the functional bound and the top on the whole path.
+
+At the top the raw reset runs to the engines through a chain of strong
+buffers that the place stage puts down before placement: one beside the
+pin, and one just west of each engine's reset pin, in the west strip for
+engine 0 and in the channels between the engines for the others. The chain is fixed and kept from repair, so the path's delay no
+longer moves with the placement, as it did in run t13. The synchronizers
+at the west end have a buffer of their own beside the pin.
 
 Derates
 -------

@@ -132,7 +132,8 @@ proc drives_registers {net} {
 # the registers around it and no net of the tree takes on its wire. A tap one
 # stage further up clocked two SRAMs 120 ps ahead of the registers where the
 # tree was shallow (run t10), past the 80 ps allowed between clk_core and
-# clk_mem, so hold at the SRAMs' inputs is left to repair.
+# clk_mem. The SRAMs whose inputs miss hold are brought forward later in the
+# stage, by a measured amount (sram_clocks.tcl).
 proc attach_sram_clocks {detached buffer pin} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer]

@@ -69,6 +69,7 @@ stage_hook top_repair
 set_clock_wires $clock_wire_layer
 stage_hook top_estimates
 estimate_parasitics -placement
+source $here/sram_clocks.tcl
 report_sram_clocks clock_built $back_end_corners $sram_masters
 write_corner_summary clock_built $back_end_corners
 write_corner_summary clock_built_shift $shift_corners

@@ -7,6 +7,7 @@ source $here/../lib/place.tcl
 source $here/setup.tcl
 
 load_stage floorplan
+source $here/reset.tcl
 
 # Chain i runs from scan_in[i] through a share of the top's flops into
 # engine i/4's chain i%4, then through a short tail of flops by the west
