@@ -3,6 +3,9 @@
 BUILD := build
 LEVELS := hte_engine hte_top
 THREADS := 4
+# Jobs of the sign-off command; they change no layout, so they are not in any
+# stage's key
+SIGNOFF_JOBS := 8
 
 .PHONY: all synth floorplan place views clock route final signoff-engine pictures final-pictures check-floorplan check-floorplan-fails \
   check-runs equivalence ci-flow ci clean-flow hte_engine hte_top FORCE \
@@ -315,15 +318,18 @@ check-final: $(ENGINE)/final.def $(TOP)/final.def
 # Both levels from a clean checkout to GDS, the sign-off command at each
 # level, and the project's own checks. Each step runs even when one before
 # it fails, and the target fails if any did.
+# The engine's sign-off and the top's layout run side by side; the top's
+# sign-off reads the engine's report, so it starts once both have ended.
 signoff:
 	@status=0; \
-	for target in signoff-engine signoff-top check-flat check-final check-floorplan check-flat-fails check-vt-fails; do \
+	$(MAKE) --no-print-directory -j 2 signoff-engine top-final || { echo "make signoff: signoff-engine or top-final failed"; status=1; }; \
+	for target in signoff-top check-flat check-final check-floorplan check-flat-fails check-vt-fails; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
 	done; exit $$status
 
 # Sign-off of the routed top, once the engine's has passed
 signoff-top: top-final
-	signoff run signoff/hte_top.toml -j $(THREADS) --out $(BUILD)/signoff/hte_top
+	signoff run signoff/hte_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hte_top
 
 synth: $(LEVELS:%=$(BUILD)/%/synth.v)
 floorplan: $(LEVELS:%=$(BUILD)/%/floorplan.odb)
@@ -347,7 +353,7 @@ hte_engine: $(BUILD)/hte_engine/placed.def
 
 # Sign-off of the routed engine; it runs for half an hour or more
 signoff-engine: final
-	signoff run signoff/hte_engine.toml -j $(THREADS) --out $(BUILD)/signoff/hte_engine
+	signoff run signoff/hte_engine.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hte_engine
 hte_top: $(BUILD)/hte_top/placed.def
 
 # Equivalence of the engine's last netlist with its RTL

@@ -306,3 +306,14 @@ this file.
      - not run
      - not counted
      - not counted
+   * - t19
+     - 2026-12-21
+     - hte_top
+     - global route, stopped
+     - -460.1 (global route)
+     - -234.9
+     - not run
+     - 1,988 tracks, none short
+     - not run
+     - not counted
+     - not counted
