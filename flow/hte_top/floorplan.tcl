@@ -132,59 +132,6 @@ for {set group 0} {$group < 4} {incr group} {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $sram_halo -halo_width_y $sram_halo
 
-# South pin intervals
-# Where the SRAMs stand on the south edge, a channel's AXI pins go to the
-# free columns between them, in proportion to their widths, so that the
-# wires to the AXI registers run straight up the columns instead of over
-# the SRAMs. Pins keep their name order, so each bus stays together, and
-# take every track of M5 and M7 there.
-proc south_pin_regions {pins left right} {
-  global srams sram_y sram_height sram_halo axi_band
-  set intervals [list [list $left $right]]
-  if {$axi_band == 0} {
-    foreach sram $srams {
-      set box [$sram getBBox]
-      if {abs([microns [$box yMin]] - $sram_y) > 0.01} {
-        continue
-      }
-      set low [expr {[microns [$box xMin]] - $sram_halo}]
-      set high [expr {[microns [$box xMax]] + $sram_halo}]
-      set remaining {}
-      foreach interval $intervals {
-        lassign $interval a b
-        if {$high <= $a || $low >= $b} {
-          lappend remaining $interval
-          continue
-        }
-        if {$low - $a >= 2.0} {
-          lappend remaining [list $a $low]
-        }
-        if {$b - $high >= 2.0} {
-          lappend remaining [list $high $b]
-        }
-      }
-      set intervals $remaining
-    }
-  }
-  set total 0.0
-  foreach interval $intervals {
-    set total [expr {$total + [lindex $interval 1] - [lindex $interval 0]}]
-  }
-  set result {}
-  set start 0
-  set used 0.0
-  foreach interval $intervals {
-    lassign $interval a b
-    set used [expr {$used + $b - $a}]
-    set end [expr {int(round([llength $pins] * $used / $total))}]
-    if {$end > $start} {
-      lappend result [lrange $pins $start [expr {$end - 1}]] [format "bottom:%.3f-%.3f" $a $b]
-    }
-    set start $end
-  }
-  return $result
-}
-
 # Pins by edge and column
 for {set column 0} {$column < 4} {incr column} {
   set left [lindex $columns $column]
@@ -193,13 +140,12 @@ for {set column 0} {$column < 4} {incr column} {
     -region [format "top:%.3f-%.3f" $left $right]
   set south_left [expr {$column == 0 ? 0.0 : $left - $engine_gap / 2.0}]
   set south_right [expr {$column == 3 ? $die_width : $right + $engine_gap / 2.0}]
-  foreach {pins region} [south_pin_regions [lsort -dictionary [ports_matching [list axi${column}_*]]] $south_left $south_right] {
-    set_io_pin_constraint -pin_names $pins -region $region
-  }
+  set_io_pin_constraint -pin_names [ports_matching [list axi${column}_*]] \
+    -region [format "bottom:%.3f-%.3f" $south_left $south_right]
 }
 set_io_pin_constraint -pin_names [ports_matching $pins_west] -region left:*
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -corner_avoidance $pin_corner_keepout -min_distance 1 -min_distance_in_tracks
+  -corner_avoidance $pin_corner_keepout
 
 source $here/power.tcl
 

@@ -1,9 +1,9 @@
 # Top settings
 
 # Outline
-# Three bands from north to south hold the crossbar, the engines and the
-# SRAMs, with the AXI registers in the SRAM band's free columns above their
-# pins. The register port, clocks and resets sit at the west end.
+# Four bands from north to south hold the crossbar, the engines, the SRAMs
+# and the AXI registers. The register port, clocks and resets sit at the
+# west end.
 set utilization 0.52
 set core_margin 2.16
 set site asap7sc7p5t
@@ -15,7 +15,7 @@ set crossbar_track_use 0.7
 set reserved_track_use 0.9
 set west_strip 10.8
 set east_strip 5.4
-set axi_band 0
+set axi_band 16.2
 
 # Engine row
 set engine_master hte_engine
