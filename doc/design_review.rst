@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in
 it and who worked concrete cases through it. A second review of the plan
-added cases S1 to S4, and a review of the top's redrawn floorplan (run t20)
-added T1 to T10. Each row gives the failing case, its severity, the fix
+added cases S1 to S4, and a review of the top's floorplan without the AXI band (run t20) added
+T1 to T10. The final top (run t21) keeps the AXI band, so T4 to T6 and
+T10 concern a floorplan that was built and then left. Each row gives the failing case, its severity, the fix
 now in the specification (or the reason for none) and the test or run that
 covers it. Test names are runs of the top-level testbench (``+test=NAME``)
 unless another script is named. Rows covered by a layout run name that
@@ -182,8 +183,8 @@ run.
      - None to the band. A net crosses the cut once only if its route does,
        and the band's size is judged by global routing, which the floorplan
        document now says in place of the repeated-segment argument.
-     - Runs t14 and t20, whose global routes of this band converged with
-       no edge short of tracks.
+     - Runs t14, t20 and t21, whose global routes of this band converged
+       with no edge short of tracks.
    * - T2
      - Each destination switch must tell each source across the cut whether
        it won, so the requests and results need 8 grant wires each, not 4:
@@ -192,7 +193,7 @@ run.
      - The floorplan document gives the recount. The script still sizes the
        band from 1,508 wires, and the band keeps its 34.83 um for the reason
        of T1.
-     - Run t20's global route.
+     - Runs t20 and t21, global route.
    * - T3
      - The configuration bus to engines 2 and 3, the scan chains out and
        back, ``scan_en``, the resets, ``mem_phase`` and the clock trunks
@@ -201,38 +202,41 @@ run.
      - They are left to the router, which can take them over the SRAMs on
        M6 and up the channels between engines. The raw core reset has its
        own fixed chain on M6 and M7.
-     - Run t20's global route and sign-off's routing check.
+     - Run t21's global route and sign-off's routing check.
    * - T4
      - AXI pins on every M7 track sit 0.032 um apart at the die edge, inside
        M7's end-of-line keep-out of 0.03225 um to the side.
      - moderate
-     - None yet. The router found no violation at the pins in run t20, and
-       sign-off's DRC draws a sample of windows.
-     - Open: no DRC of the whole south edge has run (listed in the README).
+     - None. The router found no violation at these pins in run t20, whose
+       layout was not kept; the final top places its AXI pins on every
+       second track.
+     - Run t20 (router), and t21, which does not have the case.
    * - T5
      - Pins are shared among a group's free columns by width, so the response
        channel gets 228 pins while the R data bus alone has 516, and 288 R
        wires still cross an SRAM on M6.
      - minor
      - None. M6 over the SRAMs has about 1,180 free tracks, and t20's global
-       route shows no overflow in the SRAM band.
+       route converged. The final top keeps the AXI band and its pins under
+       the whole column.
      - Run t20's global route.
    * - T6
      - The free-column rule is undefined west of engine 0 and east of engine
        3, and the pins of group 3's east column run to 2.16 um from the die
        corner.
      - minor
-     - The floorplan document now says that the end columns run to the die
-       edge and that the placer keeps 2 um from each corner; a group has
-       1,462 slots even without its outer interval, against 1,102 pins.
-     - ``check_floorplan.py``: pins by edge and layer.
+     - None needed for the final top, which keeps the AXI band. In t20 the
+       end columns ran to the die edge and the placer kept 2 um from each
+       corner; a group has 1,462 slots even without its outer interval,
+       against 1,102 pins.
+     - ``check_floorplan.py``: pins by edge and layer (t20, t21).
    * - T7
      - The utilization at the goal's outline with taps is 52.3%, not 52.2%,
        and the document still counted the removed AXI band among the bands
        that do not fit.
      - minor
-     - Text corrected: the crossbar band and the 5.4 um channel need 40.23 um
-       where 52% leaves 24.88 um.
+     - Text corrected: the crossbar band, the 5.4 um channel and the AXI band
+       need 56.43 um where 52% leaves 24.88 um.
      - Floorplan document, Utilization.
    * - T8
      - Reserving half of the engine's M6 instead of a third, with a 2.16 um
@@ -254,4 +258,4 @@ run.
      - minor
      - Sign-off measures the drop on the final layout, with each engine at
        its own run's power.
-     - Run t20's sign-off (``ir``).
+     - Run t21's sign-off (``ir``).

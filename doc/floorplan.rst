@@ -102,7 +102,7 @@ Top
 Bands
 ~~~~~
 
-The top has three bands from north to south:
+The top has four bands from north to south:
 
 ===============  ===========  ====================================================
 Band             Height (um)  Contents
@@ -110,23 +110,17 @@ Band             Height (um)  Contents
 crossbar         34.83        crossbar switches, broadcast bus and their wires
 engines          131.22       four engines 10.8 um apart, with a 5.4 um channel
                               below them to reach their south pins
-SRAMs            84.0         four groups of four SRAMs, group e under engine e,
-                              and channel e's AXI registers in the group's free
-                              columns, above their pins
+SRAMs            84.0         four groups of four SRAMs, group e under engine e
+AXI              16.2         AXI registers of channel e under group e
 ===============  ===========  ====================================================
 
 The core is rounded up to whole rows and the margins are 2.16 um, so the die
-is 260.010 um high. Its width is a 10.8 um strip at the west end for the
+is 276.210 um high. Its width is a 10.8 um strip at the west end for the
 register port, clocks and resets, four engines of 131.112 um with three gaps
 of 10.8 um, and 5.4 um at the east end: a core of 573.048 um and a die of
-577.368 um, 150,122 um2. The outline is 2.22 to 1, with the long side south
+577.368 um, 159,475 um2. The outline is 2.09 to 1, with the long side south
 as the AXI pins need. The engines are placed on the routing grid, which
 leaves gaps of 10.73 to 10.87 um, inside the 12 um limit.
-
-Up to run t14 the AXI registers had a 16.2 um band of their own under the
-SRAMs, and the die was 276.210 um high. The SRAMs now stand on the south
-edge, and each channel's AXI pins sit in the free columns of its group
-(Pins, below).
 
 Crossbar band
 ~~~~~~~~~~~~~
@@ -163,9 +157,10 @@ crossbar band and the engine row, which is more than the band's 1,510
 tracks. The grants also need one wire for each source across the cut, 8 for
 the requests and 8 for the results rather than 4 each, which makes 1,516.
 The script still sizes the band from 1,508 wires, because a count of nets is
-not a count of routes: the global routes of runs t14 and t20 are what judge
-the band, and both converged with no edge short of tracks. The placement's routing estimate put the busiest 5% of the top at
-1.15 times the horizontal target, so the first global route of the top must
+not a count of routes: the global routes of runs t14, t20 and t21 are what
+judge the band, and all three converged with no edge short of tracks. The
+placement's routing estimate of run 1 put the busiest 5% of the top at 1.15
+times the horizontal target, so the first global route of the top must
 show whether the band holds.
 
 SRAM groups
@@ -182,12 +177,6 @@ engine with 3.4 um at each end and 6.8 um between the pairs. The 256x32 SRAM
 is half as high and sits at the top of the band, next to the engine's read
 port. Every SRAM and every engine has a 1.08 um halo free of cells.
 
-The AXI registers of channel e are placed in the free columns of group e:
-the two logic channels, the 6.8 um between the pairs, the gaps between the
-groups and the 42 um under the 256x32 SRAM. They take 3,500 um2 at
-placement, about a fifth of the band's free area. The read registers write
-the response FIFO across the same channel, so most of them sit in it.
-
 Pins
 ~~~~
 
@@ -198,31 +187,18 @@ M6 on the west edge.
 Edge   Ports                                        Pins    Placed
 =====  ===========================================  ======  ==========================
 north  ``qry<e>_*``, ``res<e>_*``                   1,060   over engine e
-south  ``axi<e>_*``                                 4,408   in group e's free columns
+south  ``axi<e>_*``                                 4,408   under column e
 west   ``cfg_*``, clocks, resets, ``div_sync``,     123     whole edge
        ``scan_*``
 =====  ===========================================  ======  ==========================
-
-The SRAMs stand on the south edge, so a pin under one would reach its
-register over the SRAM on M5 or M7, where the channels' wires to the SRAMs
-also run. Each channel's pins are therefore placed only where no
-SRAM stands: the column from halfway into the gap west of engine e to
-halfway into the gap east of it (to the die edge for groups 0 and 3), less
-each full-height SRAM and its halo, with every interval of 2 um or more
-taking a share of the pins in proportion to its width. The pin placer keeps
-2 um from each corner. A group has 1,462 slots even without its outer
-interval, against its 1,102 pins. The pins keep their name order, so each bus stays
-together, and take every track of M5 and M7 in these intervals (every
-second track, the placer's default, left 15% too few slots in run t18).
 
 Utilization
 ~~~~~~~~~~~
 
 The top's utilization counts its own cells (as scan flops, with the taps)
-and the SRAMs over the core area outside the engines' outlines. With the
-three bands it is 46.41% of 77,705 um2 at the start of placement and 51.34%
-after placement's timing repair (run t20), below the 52% limit. With the
-AXI band (run t03) it was 41.1% of 86,988 um2.
+and the SRAMs over the core area outside the engines' outlines. It is 41.1%
+of 86,988 um2 at the start of placement (runs t03 and t21), below the 52%
+limit.
 
 The outline goal of 141,300 um2 is the top at 52%: its 35,752 um2 of cells
 and SRAMs at 52% of the core outside the engines, with the engines' 68,818
@@ -230,10 +206,11 @@ um2, which is a core 240.1 um high at the engine row's width. Counted with
 its 15,900 taps, as the floorplan check counts it, the top at that outline
 is at 52.3%, just over the limit. The engine row (131.22 um) and the SRAMs
 (84 um) are fixed, so at 52% the other bands share 24.88 um, where the
-crossbar's 34.83 um and the 5.4 um channel under the engines need 40.23
-um. The crossbar band is sized by the wires across the busiest cut,
-not its cells, which fill a tenth of it. We tried four floorplans at the
-goal's outline, each judged at placement and global route:
+crossbar's 34.83 um, the 5.4 um channel under the engines and the AXI
+band's 16.2 um need 56.43 um. The crossbar band is sized by the wires
+across the busiest cut, not its cells, which fill a tenth of it. We tried
+four floorplans at the goal's outline and one between, each judged at
+placement and global route:
 
 =====  ==============================================  =====================================
 Run    Floorplan                                       Outcome
@@ -248,6 +225,9 @@ t18    t17 with the AXI pins in the free columns and   routed with 2,395 tracks 
        10% reserve on M6 and M7                        short, but -387 ps after repair
 t19    t18 at 141,236 um2, the acknowledgements on M4  1,988 tracks over, -460 ps and -235 ns
        to M7                                           on global routes
+t20    t14's bands without the AXI band, the AXI pins  150,122 um2, routed, but the write
+       in the free columns, 260.010 um high            acknowledgements missed setup by
+                                                       41.8 ps at sign-off
 =====  ==============================================  =====================================
 
 What limits the outline is the east-west wiring of the crossbar. About
@@ -255,13 +235,16 @@ What limits the outline is the east-west wiring of the crossbar. About
 engines only the reserved third of M6 is open to them. Under the engines
 they compete with the channels' own links, and the M6 tracks over the
 SRAMs are too far from the crossbar's pins to be reached without detours
-that cost hundreds of picoseconds. The AXI registers, in contrast, fit in
-the SRAM band's free columns once their pins stand in those columns (t18),
-so the top keeps t14's crossbar band and drops only the AXI band: 150,122
-um2 against 159,475 um2. The goal stays open, with this figure and cause,
-in the pending list. The crossbar's own data flow is what would have to
-change to go further, for example a broadcast that crosses the cut once,
-which the frozen RTL does not allow.
+that cost hundreds of picoseconds. The AXI registers fit in the SRAM band's
+free columns once their pins stand in those columns (t18, t20), but in t20
+the moved placement put the crossbar's acknowledgement registers at the
+far end of the row from engine 0, and those links, which have no register
+between the crossbar and the engines, missed. The top therefore keeps the
+bands of t14 (run t21, 159,475 um2), and the goal stays open in the pending
+list with this cause. Reserving half of the engine's M6 instead of a third
+would give a crossbar band of 23.49 um and still 141,703 um2, and a
+broadcast that crosses the cut once would need a second bus register,
+which the frozen RTL does not have.
 
 Power grid
 ~~~~~~~~~~

@@ -317,3 +317,14 @@ this file.
      - not run
      - not counted
      - not counted
+   * - t20
+     - 2026-12-21
+     - hte_top
+     - final database, sign-off's timing check
+     - -32.7 (flow), -41.8 (sign-off)
+     - -0.09 (flow)
+     - +9.3 (FF, flow), +4.9 (sign-off)
+     - 321 tracks, none short
+     - 0 (router)
+     - 96,482 without fill and taps
+     - not counted

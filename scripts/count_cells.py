@@ -151,6 +151,8 @@ def read_netlist(path, directions):
                 continue
             if re.match(r"wire\s+(\[\d+:\d+\]\s*)?\S+\s*;$", body):
                 continue
+            if re.match(r"assign\s+\S+(\s*\[\d+\])?\s*=\s*\S+(\s*\[\d+\])?\s*;$", body):
+                continue
             match = re.match(r"(\w+)\s+(\\\S+\s|[\w$\[\].]+)\s*\((.*)\)\s*;$", body)
             if not match:
                 raise Unreadable(f"{path}:{start}: statement not parsed: {body[:80]}")
@@ -184,15 +186,18 @@ INSERTED = [
     (r"rebuffer\d+$", "repeaters (rebuffer)"),
     (r"max_length\d+$", "repeaters (max_length)"),
     (r"load_slew\d+$", "repeaters (load_slew)"),
+    (r"wire\d+$", "repeaters (wire)"),
     (r"(clkbuf|clkload)_\S+$", "clock tree"),
     (r"scan_clock_buffer$", "clock tree"),
     (r"\S+_clock_buffer$", "clock tree"),
+    (r"\S+_clock_tap$", "clock tree"),
+    (r"reset_(head|local|repeater_\d+)$", "repeaters (reset chain)"),
     (r"FILLER_\S+$", "fill and decap"),
     (r"(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_\S+$", "taps and end caps"),
     (r"remap\d+$", "design logic"),
 ]
 BUFFERING = ("port buffers", "hold buffers", "repeaters (rebuffer)", "repeaters (max_length)",
-             "repeaters (load_slew)")
+             "repeaters (load_slew)", "repeaters (wire)", "repeaters (reset chain)")
 
 
 def kind_of(name, master, design_names, sequential, macros):
@@ -445,7 +450,7 @@ def main():
     placed = sum(count for kind, count in totals.items() if kind not in ("fill and decap", "taps and end caps"))
     rows = []
     order = ["design registers", "design logic", "clock gates", "tie cells", "macros", "port buffers",
-             "repeaters (rebuffer)", "repeaters (max_length)", "repeaters (load_slew)", "hold buffers",
+             "repeaters (rebuffer)", "repeaters (max_length)", "repeaters (load_slew)", "repeaters (wire)", "repeaters (reset chain)", "hold buffers",
              "clock tree", "taps and end caps", "fill and decap"]
     for kind in order:
         if kind not in totals:
