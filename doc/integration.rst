@@ -8,8 +8,10 @@ the top sixteen times, one for every four HBM3E pseudo-channels. Each
 instance takes ``clk_core`` from the chip PLL, one supply, three resets, four
 query and result streams from the host, four AXI4 channels to the memory
 controller, a register port on the management fabric and sixteen scan chains.
-The figures below come from the top's final layout of run t12, which run t14
-signed off, and from the engine's of run e07, and each names its run.
+The figures below come from the top's final layout of run t21 and from the
+engine's of run e07, and each names its run. Those that only the top's
+sign-off gives are still from run t14, which signed off the earlier layout of
+run t12.
 
 Outline and pins
 ----------------
@@ -18,7 +20,7 @@ Outline and pins
    :header-rows: 1
    :widths: 26 74
 
-   * - Item (run t14)
+   * - Item (run t21)
      - Value
    * - Die
      - 577.368 x 276.210 um, origin at the south-west corner
@@ -88,12 +90,13 @@ Routing over the block
 ----------------------
 
 The top uses every layer from M1 to M7 over its whole outline. Its signals
-run on M2 to M7, with 181,722 um of wire on M7 alone in run t14, and its
+run on M2 to M7, with 183,275 um of wire on M7 alone in run t21, and its
 supply mesh takes about 15% of the M7 tracks outside the engines. The chip
 must therefore keep its own wires and shapes on M7 and below outside the
 outline, and may route over the block on M8 and M9, where nothing of the
-block lies (sign-off's routing check of run t14 found no net above M7). The
-chip reaches a signal pin from outside the outline on the pin's own layer.
+block lies. The router left no wire above M7 in run t21, and sign-off's
+routing check of run t14 found no net there. The chip reaches a signal pin
+from outside the outline on the pin's own layer.
 
 Inside, the engines route up to M6 and leave a third of their M6 tracks to the
 top's crossbar and bus wires (Floorplan, section M6 reservation). The top
@@ -147,33 +150,36 @@ around it.
    * - clk_core
      - 468.5, 356.6, 293.8
      - 16.8 of 12 registers (at most 44.4)
-     - 531.2, 341.3
-     - 46.2, 38.4
+     - 511.1, 322.3
+     - 70.2, 43.9
    * - clk_mem
      - 461.7, 349.2, 286.6
      - 13.2 of 4,665 registers (at most 88.9)
-     - 515.0, 320.2
-     - 26.1, 22.3
+     - 506.4, 315.0
+     - 25.4, 21.9
    * - clk_cfg
      - 474.9, 360.8, 296.9
      - 1.5 of 80 registers (at most 177.8)
-     - 507.7, 314.3
-     - 3.9, 2.5
+     - 496.8, 305.9
+     - 0.9, 1.2
    * - clk_scan, shift
      - 487.2, 369.9, 304.2
      - 15.4 of 4,750 registers (at most 500)
      - not reported
-     - 46.2, 43.1
+     - 63.9, 43.3
 
 Arrivals count from the clock pin, the ``clk_core`` pin for the divided
 clocks. The mean arrivals and the port registers' spread around them come from
 the sign-off of run t14, and the latest arrival and the skew over every
-register, the engines' included, from the flat timing of run t12 on the same
-layout, against limits of 600 ps (700 ps for the divided clocks) and 100 ps.
-At the register pairs that cross between ``clk_core`` and a divided clock the
-skew is 37.6 ps to ``clk_mem`` and 16.8 ps to ``clk_cfg`` at SS (39.6 and 7.9
-ps at FF), against 80 ps. In functional operation ``clk_scan`` reaches the
-switch's own registers after about 26 ps at SS (run t14).
+register, the engines' included, from the flat timing of run t21, against
+limits of 600 ps (700 ps for the divided clocks) and 100 ps. The ``clk_core``
+skew counts the FIFO SRAMs, which are its earliest sinks at SS. In run t21
+each response SRAM whose inputs missed hold takes its clock from a branch of
+its own, up to 60 ps ahead of its leaf. At the register pairs that cross
+between ``clk_core`` and a divided clock the skew is 54.1 ps to ``clk_mem``
+and 17.8 ps to ``clk_cfg`` at SS (30.5 and 9.0 ps at FF), against 80 ps. In
+functional operation ``clk_scan`` reaches the switch's own registers after 24
+to 29 ps at SS (run t21).
 
 Port budgets
 ------------
@@ -248,10 +254,12 @@ bounded from the pin to one cycle of its domain (888.889, 1,777.778 and
 3,555.556 ps), output budgets included, so ``rst_core_n`` reaches
 ``qry<e>_ready`` within 534 ps and ``res<e>_valid`` within 489 ps and no
 transfer is offered or taken at the next edge. The release is timed by the
-block's synchronizers, so the chip may drive the resets from any clock. The
-tightest path of the block is ``rst_core_n`` to ``res3_valid``, across the
-die to engine 3, which met by 15.0 ps at SS in the sign-off of run t14, and
-``div_sync`` met by 36.3 ps.
+block's synchronizers, so the chip may drive the resets from any clock. In
+run t21 the core reset runs along the engine row through a fixed chain of
+repeaters, and its path to ``res3_valid``, across the die to engine 3, meets
+by 120.7 ps at SS in the flow's final timing, and ``div_sync`` by 51.8 ps.
+The sign-off of run t14, on a layout without the chain, found that reset path
+the tightest of the block at 15.0 ps, and ``div_sync`` at 36.3 ps.
 
 Resets
 ------
@@ -275,7 +283,7 @@ The block comes up in this order, which the testbench follows.
 
 The four-state reset check on the final netlists passes the first three steps,
 and it fails when ``div_sync`` is left out or one reset is released before its
-clock has run (run t12). Afterwards any reset may be asserted at any time, and
+clock has run (run t21). Afterwards any reset may be asserted at any time, and
 it must be held for at least eight cycles of its own clock. A reset of one
 domain alone keeps the others running (Godwit-HTE interface, section Resets,
 which gives the detail).
@@ -302,7 +310,7 @@ Scan
 The block has sixteen chains from ``scan_in[i]`` to ``scan_out[i]``. Chain i
 runs through a sixteenth of the top's 11,646 scan flops, those of column
 i / 4, then through engine i / 4's chain i % 4 of 3,367 or 3,368 flops, and
-ends on two top flops by the west edge. The final netlist of run t12 has
+ends on two top flops by the west edge. The final netlist of run t21 has
 these lengths, and on the chains marked inverted ``scan_out[i]`` gives the
 complement of the bit shifted in.
 
@@ -466,13 +474,13 @@ Estimates and what the checks leave out
   cells' pins and extracts no device, and the top's run traces each engine to
   its pins, which the engine's own run (e07) traces inside.
 - The top's sign-off times the engines by their Liberty views. The flat timing
-  of both final netlists with their parasitics (run t12) covers the paths
+  of both final netlists with their parasitics (run t21) covers the paths
   between the levels, in both modes at SS and FF.
 - The kit has one set of RC rules, so the wire parasitics are the same at
   every corner.
 - Equivalence was proved with ``scan_mode`` and ``scan_en`` at 0 and left
   ``scan_out`` out. The chains are checked by a flush through all sixteen on
-  the final netlists (run t12).
+  the final netlists (run t21).
 - The top's one surviving mutant, the ``clk_mem`` gate's test enable stuck at
   0, acts only in shift and no test detects it yet (Godwit-HTE verification,
   section Coverage and mutants).
@@ -591,14 +599,15 @@ failing on a broken copy of a view.
      - a report of the differences at the ``clk_core`` ports, in
        ``build/handoff/hte_top_flat_comparison.txt``
 
-On the final databases that run t14 signed off, every check passes. The
-read-back timing meets setup by 2.2 ps in the engine and 36.1 ps in the
-top at the slow corner, and hold by 9.4 ps and 10.5 ps at the fast one,
-where sign-off read 17.2 and 15.0 ps, and 5.7 and 10.1 ps. The two differ
-in their parasitics, and in how a port budget counts from the clock:
-sign-off counts from a reference register and credits the clock path that
-it shares with the path's own register, while the hand-off SDC counts
-from a fixed number. At the ``clk_core`` ports the top's timing models
-agree with flat timing of the same netlists within 1 ps for setup and
-hold, and within 1.4 ps (latest) and 5.8 ps (earliest) for clock to output
-once the derate is applied.
+On the final databases of runs e07 and t21, every check passes. The
+read-back timing meets setup by 2.2 ps in the engine and 23.3 ps in the
+top at the slow corner, and hold by 9.4 ps and 9.6 ps at the fast one.
+Sign-off read 17.2 and 5.7 ps in the engine (run e07), and 15.0 and
+10.1 ps in the top (run t14). The two differ in their parasitics, and in
+how a port budget counts from the clock: sign-off counts from a reference
+register and credits the clock path that it shares with the path's own
+register, while the hand-off SDC counts from a fixed number. At the
+``clk_core`` ports the top's timing models of run t21 agree with flat
+timing of the same netlists within 1 ps for setup and hold, and within
+1.3 ps for clock to output, latest and earliest, once the derate is
+applied.
