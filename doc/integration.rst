@@ -9,9 +9,7 @@ instance takes ``clk_core`` from the chip PLL, one supply, three resets, four
 query and result streams from the host, four AXI4 channels to the memory
 controller, a register port on the management fabric and sixteen scan chains.
 The figures below come from the top's final layout of run t21 and from the
-engine's of run e07, and each names its run. Those that only the top's
-sign-off gives are still from run t14, which signed off the earlier layout of
-run t12.
+engine's of run e07, and each names its run.
 
 Outline and pins
 ----------------
@@ -83,7 +81,7 @@ over each SRAM, and the M7 mesh lands on the engines' M6 supply pins
 The chip must join every M7 strap from its own M8 straps. Sign-off holds each
 of the top's M7 pin shapes at the ideal supply, so the drop figures under IR
 drop hold only when the chip feeds all of them. The workload draws about
-419 mA on average (293.3 mW at 0.7 V, run t14). Neither peak current nor
+420 mA on average (294.1 mW at 0.7 V, run t21). Neither peak current nor
 dynamic drop has been analyzed.
 
 Routing over the block
@@ -95,7 +93,7 @@ supply mesh takes about 15% of the M7 tracks outside the engines. The chip
 must therefore keep its own wires and shapes on M7 and below outside the
 outline, and may route over the block on M8 and M9, where nothing of the
 block lies. The router left no wire above M7 in run t21, and sign-off's
-routing check of run t14 found no net there. The chip reaches a signal pin
+routing check of the same run found no net there. The chip reaches a signal pin
 from outside the outline on the pin's own layer.
 
 Inside, the engines route up to M6 and leave a third of their M6 tracks to the
@@ -148,29 +146,29 @@ around it.
      - Latest register SS, FF (ps)
      - Skew SS, FF (ps)
    * - clk_core
-     - 468.5, 356.6, 293.8
-     - 16.8 of 12 registers (at most 44.4)
+     - 454.3, 346.7, 286.9
+     - 26.5 of 9 registers (at most 44.4)
      - 511.1, 322.3
      - 70.2, 43.9
    * - clk_mem
-     - 461.7, 349.2, 286.6
-     - 13.2 of 4,665 registers (at most 88.9)
+     - 455.1, 343.4, 281.7
+     - 15.0 of 4,664 registers (at most 88.9)
      - 506.4, 315.0
      - 25.4, 21.9
    * - clk_cfg
-     - 474.9, 360.8, 296.9
-     - 1.5 of 80 registers (at most 177.8)
+     - 462.2, 349.8, 287.3
+     - 0.5 of 80 registers (at most 177.8)
      - 496.8, 305.9
      - 0.9, 1.2
    * - clk_scan, shift
-     - 487.2, 369.9, 304.2
-     - 15.4 of 4,750 registers (at most 500)
+     - 471.9, 356.2, 291.9
+     - 14.5 of 4,746 registers (at most 500)
      - not reported
      - 63.9, 43.3
 
 Arrivals count from the clock pin, the ``clk_core`` pin for the divided
 clocks. The mean arrivals and the port registers' spread around them come from
-the sign-off of run t14, and the latest arrival and the skew over every
+the sign-off of run t21, and the latest arrival and the skew over every
 register, the engines' included, from the flat timing of run t21, against
 limits of 600 ps (700 ps for the divided clocks) and 100 ps. The ``clk_core``
 skew counts the FIFO SRAMs, which are its earliest sinks at SS. In run t21
@@ -258,8 +256,9 @@ block's synchronizers, so the chip may drive the resets from any clock. In
 run t21 the core reset runs along the engine row through a fixed chain of
 repeaters, and its path to ``res3_valid``, across the die to engine 3, meets
 by 120.7 ps at SS in the flow's final timing, and ``div_sync`` by 51.8 ps.
-The sign-off of run t14, on a layout without the chain, found that reset path
-the tightest of the block at 15.0 ps, and ``div_sync`` at 36.3 ps.
+Sign-off of the same run found 115.0 ps and 49.7 ps. On run t14's layout,
+without the chain, that reset path had been the tightest of the block at
+15.0 ps.
 
 Resets
 ------
@@ -347,8 +346,8 @@ shift as follows, and no other sequence has been verified.
 
 During shift ``qry<e>_ready``, ``res<e>_valid`` and ``cfg_ack`` follow the
 shifted data, so the host and the fabric must ignore them. In shift,
-sign-off found +85.8 ps of setup slack at SS and +4.2 ps of hold at FF (run
-t14). It times only the two modes ``func`` and ``shift``, and the cycles with
+sign-off found +86.8 ps of setup slack at SS and +9.3 ps of hold at FF (run
+t21). It times only the two modes ``func`` and ``shift``, and the cycles with
 ``scan_mode`` at 1 and ``scan_en`` at 0 on the way in and out are not a timed
 mode, so the block offers no timed capture for test patterns.
 
@@ -376,12 +375,12 @@ add.
      - 2%
      - 1.08%
      - 1.25%
-     - t14
+     - t21
    * - Both, at an engine's cells, at most
      - 3%
      - 1.64%
      - 1.76%
-     - e07, t14
+     - e07, t21
 
 Both analyses are static, with ideal supplies at the level's pins and the
 workload's power at TT, and the top counts each engine with the 29.3 mW of
@@ -391,19 +390,19 @@ these figures and comes out of the chip's own budget.
 Power
 -----
 
-The block takes 293.3 mW at TT in functional operation on the sustained
+The block takes 294.1 mW at TT in functional operation on the sustained
 workload, in which all four engines are offered a query every cycle and 2% of
-them are updates (sign-off of run t14, ``workload`` run of the testbench,
+them are updates (sign-off of run t21, ``workload`` run of the testbench,
 3,478 to 7,031 ns, which is 3,997 core cycles).
 
 =================================================  ==========
 Part                                               Power (mW)
 =================================================  ==========
-Top's own cells (clock tree 7.7, leakage 2.1)      28.8
+Top's own cells (clock tree 7.7, leakage 2.1)      29.5
 Four engines, 29.3 each (run e07)                  117.2
 16 SRAMs, from their Liberty views                 51.3
 16 SRAMs, from the specification's figures         96.0
-Total                                              293.3
+Total                                              294.1
 =================================================  ==========
 
 Sign-off counts each SRAM with both its Liberty view and the specification's
@@ -430,7 +429,7 @@ latency (Godwit-HTE specification, section Throughput and memory sizes).
    * - Core cycles for each bucket read, worst engine
      - at most 2.0
      - 2.00
-     - ``workload`` (sign-off of t14)
+     - ``workload`` (sign-off of t21)
    * - Acceptance to the ``clk_mem`` edge that loads AR
      - at most 8 core cycles
      - search 3 or 4, update 6 or 7
@@ -468,8 +467,8 @@ Estimates and what the checks leave out
   views and the specification's figures, the activity has no glitches and
   the drop is static.
 - DRC runs on windows that sign-off draws, 40 of 196 for the engine (run
-  e07) and 325 of 1,624 for the top (run t14). Markers in rules that stock
-  blocks break too are not judged (15,717 in 9 rules and 155,433 in 16).
+  e07) and 325 of 1,624 for the top (run t21). Markers in rules that stock
+  blocks break too are not judged (15,717 in 9 rules and 158,397 in 16).
 - ASAP7 has no LVS deck. LVS traces the metal and vias of the GDS to the
   cells' pins and extracts no device, and the top's run traces each engine to
   its pins, which the engine's own run (e07) traces inside.
@@ -481,9 +480,10 @@ Estimates and what the checks leave out
 - Equivalence was proved with ``scan_mode`` and ``scan_en`` at 0 and left
   ``scan_out`` out. The chains are checked by a flush through all sixteen on
   the final netlists (run t21).
-- The top's one surviving mutant, the ``clk_mem`` gate's test enable stuck at
-  0, acts only in shift and no test detects it yet (Godwit-HTE verification,
-  section Coverage and mutants).
+- The top's mutant check caught 30 of 30 and 20 of 20 in run t21. The
+  ``clk_mem`` gate's test enable stuck at 0, which acts only in shift, is
+  caught by ``scan_shift`` (Godwit-HTE verification, section Divided clocks
+  in scan shift).
 
 Hand-off views
 --------------
@@ -602,8 +602,8 @@ failing on a broken copy of a view.
 On the final databases of runs e07 and t21, every check passes. The
 read-back timing meets setup by 2.2 ps in the engine and 23.3 ps in the
 top at the slow corner, and hold by 9.4 ps and 9.6 ps at the fast one.
-Sign-off read 17.2 and 5.7 ps in the engine (run e07), and 15.0 and
-10.1 ps in the top (run t14). The two differ in their parasitics, and in
+Sign-off read 17.2 and 5.7 ps in the engine (run e07), and 23.0 and
+9.3 ps in the top (run t21). The two differ in their parasitics, and in
 how a port budget counts from the clock: sign-off counts from a reference
 register and credits the clock path that it shares with the path's own
 register, while the hand-off SDC counts from a fixed number. At the

@@ -367,11 +367,10 @@ Top     99.8% (848 of 850)  99.7% (347 of 348)  30 of 30, and 20 of 20 in contro
 Engine  100%                100%                28 of 30, and 19 of 20 in control
 ======  ==================  ==================  ===================================
 
-The top's coverage comes from its full sign-off in run t14, and its mutant
-figures from the mutant check on the present testbench
-(``signoff run signoff/hte_top.toml --only bench,mutants``), which drew the
+The top's figures come from its full sign-off in run t21, which drew the
 same 50 mutants as t14. The engine's figures come from its full sign-off in
-run e07, repeated with the same figures on the present testbench. The two
+run e07, repeated with the same figures on the present testbench in the same
+``make signoff`` as t21. The two
 lines and the branch left at the top are the flush answer of a write
 channel (``hte_channel_write``, lines 121 and 122), which no run reaches.
 

@@ -328,3 +328,14 @@ this file.
      - 0 (router)
      - 96,482 without fill and taps
      - not counted
+   * - t21
+     - 2026-12-21
+     - hte_top
+     - final database, GDS, sign-off (OPEN: outline goal)
+     - +23.2 (flow), +23.0 (sign-off)
+     - 0
+     - +9.6 (FF, flow), +9.3 (FF, sign-off)
+     - 533 tracks, none short
+     - 0 (router), drc passed
+     - 97,930 without fill and taps
+     - 12,982

@@ -12,48 +12,66 @@ four AXI4 masters and 16 FIFO SRAMs.
 
 ![Routed top](doc/images/hte_top_final.png)
 
-*The top's final layout (run t14, the layout of t12): four engines in a
-row under the crossbar band, the top's M7 straps and wires over them, an
-SRAM group under each engine and the AXI registers along the south edge.
-The placed top, without wiring, is in `doc/images/hte_top_placed.png`.*
+*The top's final layout (run t21): four engines in a row under the
+crossbar band, the top's M7 straps and wires over them, an SRAM group under
+each engine and the AXI registers along the south edge. The placed top,
+without wiring, is in `doc/images/hte_top_placed.png`.*
 
 Status
 ------
 
-The figures below come from commit 1273a5e, on which both levels' full
-sign-off ran, and the runs that the table names (records in `runs/`).
-Later commits change no input of those runs. The RTL is frozen at ab5352f;
-one later change, f53c6bb, gates the engine's assertions in scan shift and
-leaves the netlist as it was.
+The figures below come from `make signoff`, run from a clean checkout of
+commit 51d491a, and from the runs that the table names (records in
+`runs/`). Later commits change documents, run records and the cell-count
+script, none of that run's inputs. The RTL is frozen at ab5352f.
 
-- Signed off: `hte_engine` (run e07; the full sign-off repeated on
-  1273a5e with the same figures) and `hte_top` (run t14, the layout of
-  t12): SIGNOFF PASS from the sign-off command at both levels, in both
-  modes (func and shift) at SS, TT and FF, on the layouts that the
-  committed flow builds. `runs/signoff.csv` holds both levels' figures.
+- `hte_engine`: SIGNOFF PASS from the sign-off command (27 checks, the
+  outline goal among them), in both modes (func and shift) at SS, TT and
+  FF. The layout is run e07's, which the committed flow rebuilt to the same
+  final DEF.
+- `hte_top`: SIGNOFF OPEN from the sign-off command: 28 checks pass, in both
+  modes at SS, TT and FF, and the outline goal is open on the pending list
+  (below). Only a SIGNOFF PASS is signed off, so the top is not, on that
+  item.
 - What sign-off leaves out, from its notes: DRC runs on a sample of
   windows (40 of 196 for the engine, 325 of 1,624 for the top); ASAP7 has
   no LVS deck, so LVS traces metal and vias to the cells' pins; the top is
-  timed with the engines' Liberty views. The project's own flat timing
-  covers the last point (below).
-- Own checks on the final netlists of both levels pass (run t12, whose
-  layout t14 is): flat timing across the levels in both modes at SS and
-  FF, skew, insertion delay and crossing skew (`make check-flat`), scan
-  shift through all 16 chains, the four-state reset check and the SLVT
-  share (`make check-final`).
-- Open (`signoff/pending`): the size against the planned cell counts, the
-  locked cell limits that are twice the requirements' estimates, and the
-  top's utilization (41.1% against 52%, set by its bands).
-- Open without a row: the top's one surviving mutant, the `clk_mem`
-  gate's test enable stuck at 0, still wants a test. It acts only in scan
-  shift, where the bench holds the memory side in reset and no port moves
-  with `clk_mem` (Verification plan, section Coverage and mutants).
-- Weakness found by a probe: the raw reset path from `rst_core_n` through
-  engine 3 to `res3_valid` meets by 24.5 ps in the flow and is sensitive to
-  placement. In run t13 a change to the scan ports' budget moved the
-  placement and that path missed by 58.2 ps, so the flow keeps the scan
-  ports at 0 ns while sign-off judges them at 100 ps (the records of runs
-  t13 and t14, and Timing constraints, section Top port budgets).
+  timed with the engines' Liberty views, which the project's own flat
+  timing covers (below); the SRAMs' timing views are typical only, so
+  paths through them are estimates.
+- Own checks on the final netlists of both levels pass (run t21): flat
+  timing across the levels in both modes at SS and FF, skew, insertion
+  delay and crossing skew (`make check-flat`), scan shift through all 16
+  chains, the four-state reset check and the SLVT share (`make
+  check-final`), and the floorplan check.
+- Open (`signoff/pending`): the top's outline goal (159,475 um2 against
+  141,300) and its utilization (41.1% against 52%). Five floorplans tried
+  to shrink the top (runs t16 to t20). The four at the goal's outline
+  missed on global routing or on timing after it, because the crossbar's
+  east-west wires across the engine row need its 34.83 um band. Without
+  the AXI band the top routed at 150,122 um2 (t20) but missed setup by
+  41.8 ps at sign-off on the write acknowledgements, so the final top keeps
+  the bands of t14 (Floorplan, section Utilization).
+- Changed since t14: the core reset runs through a fixed repeater chain
+  along the engine row, so its path to `res3_valid` meets by 120.7 ps in
+  the flow (t14: 24.5 ps, and it had broken in t13 when the placement
+  moved), and the flow now reads the sign-off's port budgets for every
+  port. The response SRAMs get early clock branches, which cut the hold
+  buffers from 27,479 to 22,994, those at SRAM inputs from 9,859 to 4,199
+  (run t21 against t15's count of t14). The testbench now catches the
+  `clk_mem` gate's test enable stuck at 0, the top's last surviving mutant.
+- Weaknesses: the write acknowledgements have no register between the
+  crossbar and the engines, so their timing moves with the placement (they
+  missed in t20). The AXI input registers keep 10,457 hold buffers, which
+  the ports' 0 ns minimum delay against the clock's late arrival needs.
+  Flat hold at FF is +9.4 ps and the sign-off's +9.3 ps.
+- Hand-off views: `make handoff` builds and reads back every view of both
+  levels from the final databases, and passes on t21's (the top's timing
+  models agree with flat timing within 1.3 ps at its `clk_core` ports).
+  The release is not signed off. The engine's release run (`signoff run
+  --release`, on commit 77a8ad2, whose engine inputs are 51d491a's) gave
+  SIGNOFF PASS. The top's was not run, because its outline goal is open
+  and a release allows nothing open.
 
 Targets and results
 -------------------
@@ -61,23 +79,24 @@ Targets and results
 | Target | Bound | Measured | Run |
 |---|---|---|---|
 | Clock at SS, engine | 888.9 ps, setup and hold | setup +17.2 ps at SS, hold +5.7 ps at FF (sign-off) | e07 |
-| Clock at SS, top | 888.9 ps, setup and hold | setup +15.0 ps at SS, hold +10.1 ps at FF; shift +85.8 ps and +4.2 ps (sign-off) | t14 |
-| Flat timing across the levels | setup and hold in func and shift, SS and FF | setup +24.4 ps at SS, hold +9.4 ps at FF; shift +83.3 ps and +9.4 ps | t12, `check-flat` |
+| Clock at SS, top | 888.9 ps, setup and hold | setup +23.0 ps at SS, hold +9.3 ps at FF; shift +86.8 ps and +9.3 ps (sign-off) | t21 |
+| Flat timing across the levels | setup and hold in func and shift, SS and FF | setup +23.2 ps at SS, hold +9.4 ps at FF; shift +85.5 ps and +9.4 ps | t21, `check-flat` |
 | Throughput | `read_interval_cycles` at most 2.0 | 2.00 | bench `workload` |
 | Key to AR latency | at most 8 core cycles | search 3 or 4, update 6 or 7 | bench `latency` |
-| Port budgets, uncertainty, drivers, loads | the specification's | met; `sdc` passes at both levels, the top's scan ports at 100 ps in functional mode | e07, t14 |
-| Skew in each domain | 100 ps | engine 14.1 ps (sign-off); top `clk_core` 46.2 ps, `clk_mem` 26.1 ps, `clk_cfg` 3.9 ps, `clk_scan` 46.2 ps (SS) | e07, t12 |
-| Insertion delay | 600 ps, 700 ps divided | engine 176 ps (sign-off, mean); top `clk_core` 531 ps, `clk_mem` 515 ps, `clk_cfg` 508 ps (SS) | e07, t12 |
-| clk_core against a divided clock at crossing pairs | 80 ps | `clk_mem` 37.6 ps over 51,638 pairs, `clk_cfg` 16.8 ps (SS) | t12 |
-| SLVT share | at most 25% | 0% at both levels (final) | e07, t12 |
-| Utilization | 52% | engine 51.9% at placement, 56.9% routed; top 41.1% at placement | e01, e07, t03 |
-| Channels between engines | at most 12 um | 10.73 to 10.87 um | t03 |
-| Routing layers | engine M6 with a third of M6 left, top M7 | engine bands 34.2% of M6; top to M7 | e01, t05 |
-| Static IR drop | 1% engine, 2% top | engine 0.56%; top 1.08% VDD, 1.25% VSS, with each engine at its own run's 29.3 mW | e07, t14 |
-| DRC, LVS | clean | clean at both levels: DRC with 0 judged markers on the windows that sign-off draws (engine 40 of 196, top 325 of 1,624); LVS traced to the cells' pins | e07, t14 |
-| Mutants | 26 of 30, 14 of 20 control | engine 28 of 30 and 19 of 20; top 29 of 30 and 20 of 20 | e07, t14 |
-| Coverage | 90% lines and branches | engine 100% and 100%; top 99.8% and 99.7% | e07, t14 |
-| Cells | 26,000 an engine, 14,000 top, 118,000 in all | 51,734 an engine and 32,808 top synthesized; 59,277 an engine and 102,405 top placed | e01, e07, t12 |
+| Port budgets, uncertainty, drivers, loads | the specification's | met; `sdc` passes at both levels; the flow and sign-off read the same budgets | e07, t21 |
+| Skew in each domain | 100 ps | engine 14.1 ps (sign-off); top `clk_core` 70.2 ps, `clk_mem` 25.4 ps, `clk_cfg` 0.9 ps, `clk_scan` 63.9 ps (SS) | e07, t21 |
+| Insertion delay | 600 ps, 700 ps divided | engine 176 ps (sign-off, mean); top `clk_core` 511 ps, `clk_mem` 506 ps, `clk_cfg` 497 ps (SS) | e07, t21 |
+| clk_core against a divided clock at crossing pairs | 80 ps | `clk_mem` 54.1 ps over 51,612 pairs, `clk_cfg` 17.8 ps (SS) | t21 |
+| SLVT share | at most 25% | 0% at both levels (final) | e07, t21 |
+| Outline | engine at most 17,250 um2, top at most 141,300 um2 | engine 17,204.5 um2 (met); top 159,475 um2, pending | e07, t21 |
+| Utilization | 52% | engine 51.9% at placement, 56.9% routed; top 41.1% at placement, pending | e01, e07, t21 |
+| Channels between engines | at most 12 um | 10.73 to 10.87 um | t03, t21 |
+| Routing layers | engine M6 with a third of M6 left, top M7 | engine bands 34.2% of M6; top to M7 | e01, t21 |
+| Static IR drop | 1% engine, 2% top | engine 0.56%; top 1.08% VDD, 1.25% VSS, with each engine at its own run's 29.3 mW | e07, t21 |
+| DRC, LVS | clean | clean at both levels: DRC with 0 judged markers on the windows that sign-off draws (engine 40 of 196, top 325 of 1,624); LVS traced to the cells' pins | e07, t21 |
+| Mutants | 26 of 30, 14 of 20 control | engine 28 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | e07, t21 |
+| Coverage | 90% lines and branches | engine 100% and 100%; top 99.8% and 99.7% | e07, t21 |
+| Cells | planned in the specification's size section (the requirements' 26,000 an engine, 14,000 top and 118,000 in all gave way to it) | 51,734 an engine and 34,165 top synthesized; 59,277 an engine and 97,950 top placed; by unit and by kind in run t15 | e07, t15, t21 |
 
 Building and testing
 --------------------
@@ -90,11 +109,13 @@ It needs the sign-off command `signoff`, the open tools OpenROAD, Yosys,
 Verilator and KLayout with the ASAP7 platform of OpenROAD-flow-scripts, and
 the team's synthesis, layout, simulation and equivalence tools, which
 `tools/README.rst` lists with their versions and the step that each runs.
-`.ci/run` installs the system packages that the checks use. Its last run
-here (commit 0aecad1, a clean clone, empty HOME) passed its 12 steps in
-31 minutes on 15 cores, half again the 20 minutes aimed at: the top's
-testbench, coverage and mutants take 14 of them and the engine's `--early`
-run 6.
+`.ci/run` installs the system packages that the checks use.
+`scripts/ci.sh` runs its independent steps side by side: both levels'
+function checks, the small checks in a row, and the engine's flow
+followed by its early run beside the top's synthesis and early run. Its
+last run here (commit 1a8d722, a clean clone, empty HOME) passed its 12
+steps in 16 minutes on 15 cores while the top's sign-off ran beside it.
+Later commits change documents and run records only.
 
 Other targets:
 
