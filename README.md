@@ -131,6 +131,7 @@ Other targets:
 | `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, LEF, Liberty, netlists, SPEF and SDC at each corner), read back and checked; `HANDOFF_THREADS=N` sets the sessions' threads |
 | `make handoff-fails` | each hand-off check shown failing on a broken copy of a view |
 | `make check-scan check-vt check-reset-x-netlist` | own checks on the placed netlists |
+| `make count-cells` | the routed top's cells by kind, with repeaters by bus and hold buffers by endpoint (`CELLS_RUN=NAME` titles the table) |
 
 Documents
 ---------
