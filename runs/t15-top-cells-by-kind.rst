@@ -134,7 +134,13 @@ Synthesis, modules built apart   20 s          24 s
 ``make count-cells``                           27 s
 ===============================  ============  ============
 
-What this run did not count:
+What this run did not count or keep:
+
+- The two synthesis runs with modules kept were started from small wrapper
+  scripts around the flow's synthesis script, and the per-unit tables were
+  summed by a script of the run's own. Neither is in the repository, so the
+  specification's per-unit tables can't be rebuilt by ``make`` yet. The
+  flat totals beside them can.
 
 - The engine's layout (59,277 placed cells, run e07) was not sorted by kind.
 - Cells were not placed in the floorplan's bands, because the bands are

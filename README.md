@@ -64,7 +64,10 @@ script, none of that run's inputs. The RTL is frozen at ab5352f.
   crossbar and the engines, so their timing moves with the placement (they
   missed in t20). The AXI input registers keep 10,457 hold buffers, which
   the ports' 0 ns minimum delay against the clock's late arrival needs.
-  Flat hold at FF is +9.4 ps and the sign-off's +9.3 ps.
+  Flat hold at FF is +9.4 ps and the sign-off's +9.3 ps. The per-unit
+  cell tables of the specification come from synthesis runs whose wrapper
+  and summing scripts were not committed (run t15), so make can't rebuild
+  them yet.
 - Hand-off views: `make handoff` builds and reads back every view of both
   levels from the final databases, and passes on t21's (the top's timing
   models agree with flat timing within 1.3 ps at its `clk_core` ports).
