@@ -28,6 +28,21 @@ define synthesize
 	  || { tail -30 $(BUILD)/$(1)/synth.log; exit 1; }
 endef
 
+# $(call synthesize_units,LEVEL,OUT): the level again with every module built
+# within its own borders and the module paths kept in the cell names, for the
+# specification's per-unit cell tables. It writes nothing that the flow reads.
+define synthesize_units
+	@mkdir -p $(2)
+	@echo "synthesis $(1), modules apart: gatesyn, log $(2)/synth.log"
+	@SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SOURCES="$(RTL_$(1))" \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$($(1)_MACRO_LIBS)" \
+	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
+	SYNTH_SDC=$(SDC_$(1)) SYNTH_SDC_HELPERS=$(SIGNOFF_DIR) SYNTH_THREADS=$(THREADS) \
+	$(GATESYN) tools/synth_units.tcl > $(2)/synth.log 2>&1 \
+	  || { tail -30 $(2)/synth.log; exit 1; }
+endef
+
 # $(call layout,LEVEL,STAGE[,CORNER]): a corner, where given, names the
 # session's only corner and its log
 define layout
