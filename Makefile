@@ -6,12 +6,16 @@ THREADS := 4
 # Jobs of the sign-off command; they change no layout, so they are not in any
 # stage's key
 SIGNOFF_JOBS := 8
+# Further options of the sign-off command at both levels, such as
+# "--release --record" for a release run (README, section Release)
+SIGNOFF_FLAGS ?=
 
 .PHONY: all synth floorplan place views clock route final signoff-engine pictures final-pictures check-floorplan check-floorplan-fails \
   check-runs equivalence ci-flow ci clean-flow hte_engine hte_top FORCE \
   model bench bench4 check-clocks check-reset-x check-reset-x-netlist check-scan check-vt check-vt-fails readme-picture \
   top-clock top-route top-final signoff-top check-flat check-flat-fails \
-  signoff check-final count-cells count-cells-fails handoff handoff-fails
+  signoff check-final count-cells count-cells-fails handoff handoff-fails \
+  cell-tables cell-tables-fails
 all: place pictures check-floorplan
 
 -include tools/sim.mk
@@ -304,6 +308,51 @@ count-cells-fails:
 	done
 	@echo "count_cells.py counted the good case and failed each bad one"
 
+# The specification's per-unit cell tables (section Size). Each level is
+# synthesized again with every module built within its own borders, so that
+# every cell belongs to one unit, and the flow's flat netlist gives the last
+# row. make cell-tables compares both tables with the specification's and
+# fails on a difference; with UPDATE=1 it writes them there instead.
+CELL_TABLES := $(BUILD)/cell_tables
+define cell_table_rules
+$(CELL_TABLES)/$(1)/synth.key: $(RTL_$(1)) $(SDC_DEPS_$(1)) tools/synth.tcl tools/synth_units.tcl $($(1)_VIEWS) FORCE
+	$$(call write_key,'$(TOOL_VERSIONS)' '$(SLOW_LIBS) $(SRAM_LIBS)' '$(SYNTH_DONT_USE)' $(THREADS))
+
+$(CELL_TABLES)/$(1)/synth_paths.v: $(CELL_TABLES)/$(1)/synth.key
+	$$(call synthesize_units,$(1),$(CELL_TABLES)/$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call cell_table_rules,$(level))))
+
+CELL_TABLE_INPUTS := $(LEVELS:%=$(CELL_TABLES)/%/synth_paths.v) $(LEVELS:%=$(BUILD)/%/synth.v)
+cell_table_args = --level $(1) --units $(CELL_TABLES)/$(1)/synth_paths.v \
+  --units-cells $(CELL_TABLES)/$(1)/synth_cells.rpt --flat $(BUILD)/$(1)/synth.v \
+  --flat-cells $(BUILD)/$(1)/synth_cells.rpt --lef $(TECH_LEF) $(CELL_LEFS) $(hte_top_MACRO_LEFS)
+cell-tables: $(CELL_TABLE_INPUTS)
+	@for level in $(LEVELS); do \
+	  python3 scripts/cell_tables.py $(call cell_table_args,$$level) --spec doc/specification.rst \
+	    $(if $(UPDATE),--write) > $(CELL_TABLES)/$$level.rst.log || { cat $(CELL_TABLES)/$$level.rst.log; exit 1; }; \
+	  cat $(CELL_TABLES)/$$level.rst.log; \
+	done
+
+# The comparison must fail on a table with one figure changed, and the count
+# on a netlist statement that it can't parse and on a cell with no area.
+cell-tables-fails: $(CELL_TABLE_INPUTS)
+	@mkdir -p $(CELL_TABLES)/fails
+	@sed '/^dispatch  /s/314 /315 /' doc/specification.rst > $(CELL_TABLES)/fails/spec.rst
+	@cmp -s doc/specification.rst $(CELL_TABLES)/fails/spec.rst && { echo "cell-tables-fails: no figure changed"; exit 1; } || true
+	@sed 's/^endmodule/ frob;\nendmodule/' $(CELL_TABLES)/hte_engine/synth_paths.v > $(CELL_TABLES)/fails/statement.v
+	@grep -v "INVx1_ASAP7_75t_R" $(CELL_TABLES)/hte_engine/synth_cells.rpt > $(CELL_TABLES)/fails/cells.rpt
+	@for case in "--spec $(CELL_TABLES)/fails/spec.rst:differs from the netlists" \
+	  "--units $(CELL_TABLES)/fails/statement.v:statement not parsed" \
+	  "--units-cells $(CELL_TABLES)/fails/cells.rpt:has no area"; do \
+	  if python3 scripts/cell_tables.py $(call cell_table_args,hte_engine) --spec doc/specification.rst $${case%%:*} \
+	      > $(CELL_TABLES)/fails/out.txt 2>&1 || ! grep -q "$${case#*:}" $(CELL_TABLES)/fails/out.txt; then \
+	    tail -5 $(CELL_TABLES)/fails/out.txt; echo "cell_tables.py did not fail on: $${case%%:*}"; exit 1; \
+	  fi; \
+	  grep FAIL $(CELL_TABLES)/fails/out.txt; \
+	done
+	@echo "cell_tables.py failed the changed table, the bad statement and the cell with no area"
+
 # Own checks on the final netlists of both levels: scan shift through every
 # chain, the four-state reset check and the SLVT share
 check-final: $(ENGINE)/final.def $(TOP)/final.def
@@ -329,7 +378,7 @@ signoff:
 
 # Sign-off of the routed top, once the engine's has passed
 signoff-top: top-final
-	signoff run signoff/hte_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hte_top
+	signoff run signoff/hte_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/hte_top
 
 synth: $(LEVELS:%=$(BUILD)/%/synth.v)
 floorplan: $(LEVELS:%=$(BUILD)/%/floorplan.odb)
@@ -353,7 +402,7 @@ hte_engine: $(BUILD)/hte_engine/placed.def
 
 # Sign-off of the routed engine; it runs for half an hour or more
 signoff-engine: final
-	signoff run signoff/hte_engine.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hte_engine
+	signoff run signoff/hte_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/hte_engine
 hte_top: $(BUILD)/hte_top/placed.def
 
 # Equivalence of the engine's last netlist with its RTL

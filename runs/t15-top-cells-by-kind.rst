@@ -136,11 +136,21 @@ Synthesis, modules built apart   20 s          24 s
 
 What this run did not count or keep:
 
-- The two synthesis runs with modules kept were started from small wrapper
-  scripts around the flow's synthesis script, and the per-unit tables were
-  summed by a script of the run's own. Neither is in the repository, so the
-  specification's per-unit tables can't be rebuilt by ``make`` yet. The
-  flat totals beside them can.
+- The two synthesis runs with modules kept were first started from small
+  wrapper scripts around the flow's synthesis script, and the per-unit
+  tables were summed by a script of the run's own; neither was committed
+  with this record. Both are now in the repository: the wrapper of the
+  runs with modules built apart (``tools/``) and ``scripts/cell_tables.py``,
+  which counts each kind as the paragraph above says. ``make cell-tables``
+  runs them and compares both tables with the specification's, and ``make
+  cell-tables-fails`` shows the comparison failing on a table with one
+  figure changed, a netlist statement it can't parse and a cell with no
+  area. Run in a build folder of its own, on the design inputs of this run
+  (the engine's flow rebuilt from them), it gave both of the
+  specification's tables figure for figure: 53,140 and 51,734 cells for the
+  engine, 34,543 and 34,165 for the top. The runs with modules kept and
+  optimised across their borders (the engine's 5,208 shared cells) served
+  only the paragraph above and are not rebuilt.
 
 - The engine's layout (59,277 placed cells, run e07) was not sorted by kind.
 - Cells were not placed in the floorplan's bands, because the bands are

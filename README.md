@@ -64,10 +64,9 @@ script, none of that run's inputs. The RTL is frozen at ab5352f.
   crossbar and the engines, so their timing moves with the placement (they
   missed in t20). The AXI input registers keep 10,457 hold buffers, which
   the ports' 0 ns minimum delay against the clock's late arrival needs.
-  Flat hold at FF is +9.4 ps and the sign-off's +9.3 ps. The per-unit
-  cell tables of the specification come from synthesis runs whose wrapper
-  and summing scripts were not committed (run t15), so make can't rebuild
-  them yet.
+  Flat hold at FF is +9.4 ps and the sign-off's +9.3 ps.
+- The specification's per-unit cell tables are rebuilt by `make
+  cell-tables`, which gave them figure for figure (run t15).
 - Hand-off views: `make handoff` builds and reads back every view of both
   levels from the final databases, and passes on t21's (the top's timing
   models agree with flat timing within 1.3 ps at its `clk_core` ports).
@@ -129,12 +128,13 @@ Other targets:
 | `make all` | both levels through global placement, with pictures and floorplan checks |
 | `make final top-final` | both levels to GDS, with the engine's LEF and Liberty views |
 | `make final-pictures readme-picture` | pictures of both levels' final layouts, and the README's pictures |
-| `make signoff` | both levels from a clean checkout, the sign-off command at each level, and the own checks |
+| `make signoff` | both levels from a clean checkout, the sign-off command at each level, and the own checks; `SIGNOFF_FLAGS="--release --record"` makes it the release run |
 | `make check-flat check-final` | own checks on the final netlists: flat timing and clocks; scan shift, four-state reset and SLVT |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, LEF, Liberty, netlists, SPEF and SDC at each corner), read back and checked; `HANDOFF_THREADS=N` sets the sessions' threads |
 | `make handoff-fails` | each hand-off check shown failing on a broken copy of a view |
 | `make check-scan check-vt check-reset-x-netlist` | own checks on the placed netlists |
 | `make count-cells` | the routed top's cells by kind, with repeaters by bus and hold buffers by endpoint (`CELLS_RUN=NAME` titles the table) |
+| `make cell-tables` | the specification's per-unit cell tables rebuilt from synthesis with modules apart and compared with the specification (`UPDATE=1` writes them); `make cell-tables-fails` shows the comparison failing |
 
 Documents
 ---------
