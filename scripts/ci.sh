@@ -57,7 +57,7 @@ signoff_partial() {
 }
 
 steps=(reference signoff_top_function signoff_engine_function clocks reset_x engine_flow engine_early top_synthesis
-  top_early engine_vt vt_check_fails flat_check_fails)
+  top_early engine_vt vt_check_fails flat_check_fails count_cells_fails)
 
 # testbench on the RTL, with coverage and mutants
 step signoff_top_function signoff_partial "$logs/signoff_top_function" \
