@@ -6,8 +6,9 @@ THREADS := 4
 # Jobs of the sign-off command; they change no layout, so they are not in any
 # stage's key
 SIGNOFF_JOBS := 8
-# Further options of the sign-off command at both levels, such as
-# "--release --record" for a release run (README, section Release)
+# Further options of the sign-off command at both levels, such as --record,
+# which writes each level's figures to runs/signoff.csv (README, section
+# Release; a release run with --release is a run of its own)
 SIGNOFF_FLAGS ?=
 
 .PHONY: all synth floorplan place views clock route final signoff-engine pictures final-pictures check-floorplan check-floorplan-fails \

@@ -196,9 +196,9 @@ Utilization
 ~~~~~~~~~~~
 
 The top's utilization counts its own cells (as scan flops, with the taps)
-and the SRAMs over the core area outside the engines' outlines. It is 41.1%
-of 86,988 um2 at the start of placement (runs t03 and t21), below the 52%
-limit.
+and the SRAMs over the core area outside the engines' outlines. It is 41.5%
+(41.48%) of 86,988 um2 at the start of placement (run t21, and release run
+r01 on the same layout; 41.1% in runs t01 and t03), below the 52% limit.
 
 The outline goal of 141,300 um2 is the top at 52%: its 35,752 um2 of cells
 and SRAMs at 52% of the core outside the engines, with the engines' 68,818

@@ -234,8 +234,8 @@ Engine by unit
 
 These counts come from a synthesis with every module built within its own
 borders (run t15), so that every cell belongs to one unit. ``make
-cell-tables`` rebuilds both tables of this section from that synthesis and
-the flow's, and fails where they differ from the tables here. That costs 2.7%
+cell-tables`` rebuilds this table and the top's below from that synthesis
+and the flow's, and fails where they differ from the tables here. That costs 2.7%
 more cells than the flow's flat synthesis, whose totals are in the last
 row. The owner update unit holds each in-flight entry's key and value (1,920
 registers), and the in-flight table row holds the entries' index, state and
