@@ -383,6 +383,19 @@ the first shift of the run, where no channel opened after two ``clk_scan``
 edges in any of the four releases (section Divided clocks in scan shift).
 The bars are 26 of 30, and 14 of 20 in control logic.
 
+The engine's draw leaves three mutants uncaught in the engine's sign-off
+of run r01 (runs e06 and e07 caught the same counts): bit 0 of engine 3's acknowledged entry number
+stuck at 0 in one of the owner's acknowledgement comparisons
+(``hte_inflight_table``, line 141); ``!alloc[e]`` stuck at 1 in the choice
+of the next entry to allocate (line 89), so that an allocation in the next
+cycle could take the entry just allocated; and the response buffer's
+``ready_q`` left out of the reset (``hte_response_buffer``, line 82). The
+sign-off command proved none of them equivalent. No test has been written
+for them yet, and it is not settled whether each can be caught at the
+engine's ports or is equivalent in the engine's use (the second needs
+allocations at one owner in consecutive cycles). They stand as a weakness
+of the testbench.
+
 Running
 -------
 

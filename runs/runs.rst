@@ -339,3 +339,14 @@ this file.
      - 0 (router), drc passed
      - 97,930 without fill and taps
      - 12,982
+   * - r01
+     - 2026-12-21
+     - both
+     - release run: the flow from a clean checkout, record and release sign-off runs (top FAIL at the release bars on its outline goal)
+     - +17.2 engine, +23.0 top (sign-off)
+     - 0
+     - +5.7 engine, +9.3 top (FF, sign-off)
+     - as e07 and t21 (the same figures)
+     - drc passed at both levels
+     - as e07 and t21
+     - 9,404 engine, 12,982 top

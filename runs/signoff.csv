@@ -20,16 +20,16 @@ hte_top,bench_cycles,9191
 hte_top,bench_power_from_ns,3478
 hte_top,bench_power_to_ns,7031
 hte_top,bench_read_interval_cycles,2
-hte_top,cell_area_um2,12756.8
+hte_top,cell_area_um2,12981.8
 hte_top,core_area_um2,155806
 hte_top,die_area_um2,159475
 hte_top,excepted_endpoints,214
 hte_top,exceptions,21
-hte_top,hold_slack_ns,0.004204
+hte_top,hold_slack_ns,0.009277
 hte_top,max_delays_ns,16.2222
 hte_top,period_ns,0.888889
-hte_top,power_mw,293.273
-hte_top,setup_slack_ns,0.014989
+hte_top,power_mw,294.069
+hte_top,setup_slack_ns,0.023018
 hte_top,synth_cells,34165
 hte_top,timed_endpoints,66548
-hte_top,wire_length_um,1.53076e+06
+hte_top,wire_length_um,1.53588e+06
