@@ -118,10 +118,11 @@ layouts that r01 rebuilt.
 Release
 -------
 
-Release 1.0 is the commit tagged `v1.0`. Its design inputs are those of
-commit ed25c3b, on which release run r01 was made (record
+Release 1.0 is commit f5b42a5, tagged `v1.0`. Its design inputs are
+those of commit ed25c3b, on which release run r01 was made (record
 `runs/r01-release-1.0.rst`); the release commit adds this section, the
-run's record and the renewed `runs/signoff.csv`. Each level's release
+run's record and the renewed `runs/signoff.csv`, and the commit after it
+only the CI result below. Each level's release
 verdict, as the sign-off command printed it:
 
     SIGNOFF PASS hte_engine: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
@@ -173,9 +174,8 @@ the team's synthesis, layout, simulation and equivalence tools, which
 `scripts/ci.sh` runs its independent steps side by side: both levels'
 function checks, the small checks in a row, and the engine's flow
 followed by its early run beside the top's synthesis and early run. Its
-last run here (commit 1a8d722, a clean clone, empty HOME) passed its 12
-steps in 16 minutes on 15 cores while the top's sign-off ran beside it.
-Later commits change documents and run records only.
+last run here (commit f5b42a5, release 1.0, a clean clone, empty HOME)
+passed its 13 steps in 9 minutes on 15 cores, with nothing beside it.
 
 Other targets:
 
