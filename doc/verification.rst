@@ -384,17 +384,41 @@ edges in any of the four releases (section Divided clocks in scan shift).
 The bars are 26 of 30, and 14 of 20 in control logic.
 
 The engine's draw leaves three mutants uncaught in the engine's sign-off
-of run r01 (runs e06 and e07 caught the same counts): bit 0 of engine 3's acknowledged entry number
-stuck at 0 in one of the owner's acknowledgement comparisons
-(``hte_inflight_table``, line 141); ``!alloc[e]`` stuck at 1 in the choice
-of the next entry to allocate (line 89), so that an allocation in the next
-cycle could take the entry just allocated; and the response buffer's
-``ready_q`` left out of the reset (``hte_response_buffer``, line 82). The
-sign-off command proved none of them equivalent. No test has been written
-for them yet, and it is not settled whether each can be caught at the
-engine's ports or is equivalent in the engine's use (the second needs
-allocations at one owner in consecutive cycles). They stand as a weakness
-of the testbench.
+of run r01 (runs e06 and e07 caught the same counts), and the sign-off
+command proved none of them equivalent. No test has been written for them
+yet. By reasoning from the RTL, not by a proof:
+
+- ``!alloc[e]`` stuck at 1 in the choice of the next entry to allocate
+  (``hte_inflight_table``, line 89). The mutant differs from the design
+  only in ``alloc_entry_q`` in the cycle after an allocation, where it
+  names the entry just allocated. ``alloc_entry_q`` is read only through
+  ``alloc``, which ``alloc_valid`` gates, and ``alloc_valid`` is the first
+  beat of a request in the owner's input register. A request's second
+  beat follows its first in the next cycle (Microarchitecture, section
+  Two-beat links), so ``alloc_valid`` is never 1 in two cycles in a row,
+  and from the second cycle after an allocation both compute the same
+  entry from the same state. The mutant is therefore equivalent for every
+  input that keeps the two-beat rule, and no test at the engine's ports
+  that keeps it can catch it.
+- The response buffer's ``ready_q`` left out of the reset
+  (``hte_response_buffer``, line 82). It then follows the buffer's count,
+  which the reset clears, so ``resp_ready`` is 1 during a core reset
+  where the design gives 0. At the top the channel that drives
+  ``resp_valid`` is held by the same core reset and empties its FIFO, so
+  no response is offered while the engine is in reset. The mutant is not
+  equivalent at the engine's own ports; a test of the engine alone that
+  offers a response during its reset would catch it, and the top's
+  testbench, which reaches the engine only through the top, cannot.
+- Bit 0 of engine 3's acknowledged entry number stuck at 0 in one of the
+  owner's acknowledgement comparisons (``hte_inflight_table``, line 141).
+  For an even entry ``e`` this lets engine 3's acknowledgement of entry
+  ``e + 1`` count for ``e`` too, so that ``e`` could be released before
+  engine 3 has written its replica. A test needs entries ``e`` and
+  ``e + 1`` in flight at one owner, with engine 3 acknowledging ``e + 1``
+  first, and a search on engine 3 that reads the old bucket after the
+  update's result. It has not been written.
+
+These stand as a weakness of the testbench.
 
 Running
 -------

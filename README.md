@@ -72,13 +72,12 @@ runs). The RTL is frozen at ab5352f.
   the ports' 0 ns minimum delay against the clock's late arrival needs.
   Flat hold at FF is +9.4 ps and the sign-off's +9.3 ps. The engine's
   mutant check leaves three mutants uncaught (28 of 30 and 19 of 20, the
-  counts of runs e06 and e07 too, above the bars): bit 0 of engine 3's acknowledged
-  entry number stuck at 0 in one of the acknowledgement comparisons
-  (`hte_inflight_table`, line 141), the allocation that may choose the
-  entry allocated in the same cycle (line 89), and the response buffer's `ready_q` without its reset
-  (`hte_response_buffer`, line 82). No test has been written for them, and
-  whether each can be caught at the engine's ports or is equivalent in the
-  engine's use is not settled; the sign-off command proved none equivalent.
+  counts of runs e06 and e07 too, above the bars), and no test has been
+  written for them. By reasoning from the RTL (verification plan, section
+  Coverage and mutants), one is equivalent under the two-beat link rule,
+  one can be caught only by a test of the engine alone, and one, an
+  acknowledgement of entry e + 1 counted for e, needs a test that has not
+  been written.
 - The specification's per-unit cell tables are rebuilt by `make
   cell-tables`, which gave them figure for figure on r01's checkout (run
   t15 made them).
