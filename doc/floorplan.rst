@@ -19,17 +19,17 @@ so.
 Cell counts
 -----------
 
-The frozen RTL synthesizes to these cells (run t14). The engine's row is
+The RTL synthesizes to these cells (run t22). The engine's row is
 the same as in run 1. The top's has grown since run 1 with the crossbar's
-grant, broadcast and acknowledgement registers and the configuration and
-phase stages. The top's flops include the clock switch and reset
+grant, broadcast and acknowledgement registers (since run t22 a broadcast
+register on each side of the row) and the configuration and phase stages. The top's flops include the clock switch and reset
 synchronizers, and its macros are the four engines and 16 SRAMs.
 
 ==========  ========  ========  =======  ===========  ======  ===============
 Level       Logic     Flops     Buffers  Clock gates  Macros  Cell area (um2)
 ==========  ========  ========  =======  ===========  ======  ===============
 hte_engine  38,170    13,470    94       0            0       7,596
-hte_top     22,408    11,682    71       4            20      5,361
+hte_top     22,388    11,967    71       4            20      5,447
 ==========  ========  ========  =======  ===========  ======  ===============
 
 The four engines and the top's own cells come to 241,101 cells before
@@ -43,20 +43,26 @@ Engine
 Outline
 ~~~~~~~
 
-The engine is square, and its core is sized for 52% utilization at the start
-of placement, counting every flop as the scan flop that replaces it and the
-tap cells. In run 1:
+The engine's core is sized for 52% utilization at the start of placement,
+counting every flop as the scan flop that replaces it and the tap cells. In
+run 1:
 
 - the synthesized cells take 7,596 um2, and 8,578 um2 once the 13,470 flops
   are counted as scan flops (0.073 um2 more each),
 - the 2,156 tap and end-cap cells take 0.38% of the core,
-- so the core needs 8,578 / (0.52 - 0.0038) = 16,618 um2, which rounds up to
-  2,388 sites by 478 rows, 128.952 x 129.060 um,
-- and a margin of 1.08 um on each side for the pins gives a die of
-  131.112 x 131.220 um.
+- so the core needs 8,578 / (0.52 - 0.0038) = 16,618 um2.
 
-Utilization was 51.92% at the start of placement and 54.4% after timing
-repair. The top's floorplan reads the engine's size from its abstract.
+The core is 1.16 times as high as it is wide. A square engine of
+128.952 x 129.060 um (runs e01 to e08) made the engine row 577 um long, and
+the top's outline goal then left too little height for the crossbar band
+(section Utilization of the top). At 1.16 the core rounds up to 2,217 sites
+by 515 rows, 119.718 x 139.050 um, and a margin of 1.08 um on each side for
+the pins gives a die of 121.878 x 141.210 um (17,210 um2, run e09), under the
+outline goal of 17,250 um2. The width is chosen so that an SRAM group of
+117.5 um still fits under the engine with its 1.08 um halos.
+
+Utilization is 51.92% at the start of placement. The top's floorplan reads
+the engine's size from its abstract.
 
 Pins
 ~~~~
@@ -102,66 +108,73 @@ Top
 Bands
 ~~~~~
 
-The top has four bands from north to south:
+The top has three bands from north to south:
 
 ===============  ===========  ====================================================
 Band             Height (um)  Contents
 ===============  ===========  ====================================================
-crossbar         34.83        crossbar switches, broadcast bus and their wires
-engines          131.22       four engines 10.8 um apart, with a 5.4 um channel
+crossbar         26.43        crossbar switches, broadcast bus and their wires
+engines          141.21       four engines 10.8 um apart, with a 5.4 um channel
                               below them to reach their south pins
-SRAMs            84.0         four groups of four SRAMs, group e under engine e
-AXI              16.2         AXI registers of channel e under group e
+SRAMs            84.0         four groups of four SRAMs, group e under engine e,
+                              and the AXI registers of channel e in the free
+                              columns of group e
 ===============  ===========  ====================================================
 
-The core is rounded up to whole rows and the margins are 2.16 um, so the die
-is 276.210 um high. Its width is a 10.8 um strip at the west end for the
-register port, clocks and resets, four engines of 131.112 um with three gaps
-of 10.8 um, and 5.4 um at the east end: a core of 573.048 um and a die of
-577.368 um, 159,475 um2. The outline is 2.09 to 1, with the long side south
-as the AXI pins need. The engines are placed on the routing grid, which
-leaves gaps of 10.73 to 10.87 um, inside the 12 um limit.
+The die's width is a 10.8 um strip at the west end for the register port,
+clocks and resets, four engines of 121.878 um with three gaps of 10.8 um, and
+5.4 um at the east end, which makes a core of 536.112 um and, with margins of
+2.16 um, a die of 540.432 um. The height is what the outline goal of
+141,300 um2 allows at that width, rounded down to whole rows: a core of
+257.040 um (952 rows) and a die of 261.360 um, 141,247 um2 (run t22). The
+engines and the SRAMs take 230.61 um of the core, and the crossbar band gets
+the other 26.43 um, more than the 22.6 um that its wires need (section
+Crossbar band). The outline is 2.07 to 1, with the long side south as the
+AXI pins need. The engines are placed on the routing grid, which leaves gaps
+of 10.8 um within a few nanometres, inside the 12 um limit.
+
+Until run t21 the top also had an AXI band of 16.2 um along the south edge,
+and the engines were square. That outline was 577.368 x 276.210 um
+(159,475 um2), which the section Utilization explains.
 
 Crossbar band
 ~~~~~~~~~~~~~
 
 The band is sized from the number of wires that cross the busiest vertical
 cut, the one between engines 1 and 2. With the switches of each destination
-next to its engine and the broadcast multiplexer on one side of the cut,
-these links cross it:
+next to its engine, a broadcast register on each side of the cut and the
+acknowledgement registers at the middle of the row, these links cross it:
 
-==========================  ==============  ======
-Link                        Wires per link  Wires
-==========================  ==============  ======
-update requests, 4 links    82 and a grant  332
-update results, 4 links     69 and a grant  280
-broadcast, 2 sources        286             572
-broadcast bus to 2 engines  288             288
-broadcast ready and grant   1 each          4
-write acknowledgements      8               32
-total                                       1,508
-==========================  ==============  ======
+==============================  ==============  ======
+Link                            Wires per link  Wires
+==============================  ==============  ======
+update requests, 4 links        82 and a grant  332
+update results, 4 links         69 and a grant  280
+broadcast, one register's bus   286             572
+to the far side, 2 buses
+broadcast valid, first, ready,                  10
+grant and bus valid and first
+write acknowledgements, to and                  44
+from the middle registers
+total                                           1,238
+==============================  ==============  ======
 
-This is more than the 1,270 wires of the design review's finding R11,
-because the broadcast has to cross twice, from the far sources to the
-multiplexer and from the bus back to the far engines. Over each engine the
-reserved bands give 690 tracks, of which we count 90% (vias and pin access
-take the rest), 621 wires. The band carries the other 887 wires on M4
-(48 nm) and M6 (64 nm), of which we count 70% for the band's own cells and
-power straps, so it needs 887 / (0.7 x (1/0.048 + 1/0.064)) = 34.8 um, which
-rounds up to 129 rows (34.83 um). The floorplan script makes this sum from
-the engine's abstract, so the band follows the engine's height.
+Until run t21 the broadcast had one multiplexer and one register, on one side
+of the cut. The far engines' buckets crossed to it (572 wires) and the bus
+crossed back to the far engines (288), 860 wires where the two registers
+need 572. Earlier counts also took the broadcast's control as 4 wires and
+the acknowledgements as 32, and summed to 1,508.
 
-The placed top of run 1 had 1,774 nets across this cut, 1,673 of them in the
-crossbar band and the engine row, which is more than the band's 1,510
-tracks. The grants also need one wire for each source across the cut, 8 for
-the requests and 8 for the results rather than 4 each, which makes 1,516.
-The script still sizes the band from 1,508 wires, because a count of nets is
-not a count of routes: the global routes of runs t14, t20 and t21 are what
-judge the band, and all three converged with no edge short of tracks. The
-placement's routing estimate of run 1 put the busiest 5% of the top at 1.15
-times the horizontal target, so the first global route of the top must
-show whether the band holds.
+Over each engine the 16 reserved bands give 736 tracks, of which we count
+90% (vias and pin access take the rest), 662 wires. The band carries the
+other 576 wires on M4 (48 nm) and M6 (64 nm), of which we count 70% for the
+band's own cells and power straps, so it needs
+576 / (0.7 x (1/0.048 + 1/0.064)) = 22.6 um. The floorplan script makes this
+sum from the engine's abstract and stops if the outline goal leaves less.
+With the engine row and the SRAMs fixed, the goal leaves 26.43 um, 17% more
+than the sum. The placed top of run 1 had 18% more nets across this cut than
+that count of links, so the band takes the whole 26.43 um, and the global
+route of each run judges it.
 
 SRAM groups
 ~~~~~~~~~~~
@@ -172,10 +185,17 @@ Each channel has two FIFOs of two SRAMs each: the response FIFO (two
 on M4. In each FIFO the west SRAM is mirrored (MY), so the two halves face
 each other across a 12.96 um logic channel, which holds the FIFO logic and
 the hold buffers at the SRAM inputs. The response pair is 79.46 um wide and
-the pending pair 38.04 um, so a group of 117.5 um sits under its 131 um
-engine with 3.4 um at each end and 6.8 um between the pairs. The 256x32 SRAM
-is half as high and sits at the top of the band, next to the engine's read
-port. Every SRAM and every engine has a 1.08 um halo free of cells.
+the pending pair 38.04 um, so a group of 117.5 um sits under its 121.878 um
+engine with 1.09 um at each end and 2.19 um between the pairs. The 256x32
+SRAM is half as high and sits at the top of the band, next to the engine's
+read port. Every SRAM and every engine has a 1.08 um halo free of cells.
+
+The SRAM band's free columns are the two logic channels of each group, the
+space between the pairs, and the 13 um between neighbouring groups under the
+engines' gaps. They hold the FIFO logic, the AXI registers and their hold
+buffers. The AXI pins of channel e stand on the south edge only under the
+free columns of group e, so that the wire from each pin runs straight north
+to its register.
 
 Pins
 ~~~~
@@ -187,7 +207,10 @@ M6 on the west edge.
 Edge   Ports                                        Pins    Placed
 =====  ===========================================  ======  ==========================
 north  ``qry<e>_*``, ``res<e>_*``                   1,060   over engine e
-south  ``axi<e>_*``                                 4,408   under column e
+south  ``axi<e>_*``                                 4,408   under the free columns of
+                                                            group e, every track of M5
+                                                            and M7 that no strap covers,
+                                                            in name order
 west   ``cfg_*``, clocks, resets, ``div_sync``,     123     whole edge
        ``scan_*``
 =====  ===========================================  ======  ==========================

@@ -82,8 +82,9 @@ condition. A sender shows its next message in the cycle after its second
 beat, so it can be granted at most one message in three cycles. The top
 arbitrates each destination round-robin over its senders. An update request
 or result reaches the destination's input register at the end of the cycle
-in which it was granted. The broadcast bus adds one register in the top after
-its multiplexer, so a broadcast beat reaches the four queues one cycle later.
+in which it was granted. The broadcast bus adds one register stage in the top
+after its multiplexers, so a broadcast beat reaches the four queues one cycle
+later.
 
 Partition ports
 ---------------
@@ -173,6 +174,22 @@ bc (broadcast)         2 x 256 Bucket halves, with ``index`` and ``entry`` in bo
 update. The broadcast is one shared bus. Its arbiter grants a first beat only
 when all four ``bc_in_ready`` are 1, and the bus delivers both beats to all
 four engines at once.
+
+The bus has a multiplexer and a register on each side of the engine row, the
+west one fed by engines 0 and 1 and the east one by engines 2 and 3. A side's
+multiplexer gives zeros while the grant is on the other side, and the OR of
+the two registers drives ``bc_in_owner``, ``bc_in_index``, ``bc_in_entry``
+and ``bc_in_data`` of all four engines. This is the same function, cycle by
+cycle, as one multiplexer and one register, because the OR of the two
+multiplexers is the one multiplexer and the OR moves across the register.
+The arbiter, ``bc_in_valid`` and ``bc_in_first`` are unchanged. What changes
+is the wiring: a bucket crosses the middle of the row once, from its own
+side's register, where one multiplexer on one side drew the far engines'
+buckets across to it and sent the bus back across to the far engines
+(section Crossbar band of the floorplan). The bus registers have no reset,
+as the one register had none. Their contents are read only with
+``bc_in_valid``. Scan shift loads that register too, so after a shift the
+core reset clears it, and from then on no engine takes a shifted bucket.
 
 The write acknowledgements need no arbitration. Each engine's
 ``ack_out_valid``, ``ack_out_entry`` and ``ack_out_error`` are wired to lane
