@@ -30,7 +30,7 @@ Level                      Module       Instances  Routing                 Synth
 =========================  ===========  =========  =====================  =================
 Engine (hardened)          hte_engine   4          M1 to M6, one third     51,734
                                                    of M6 left to the top
-Top                        hte_top      1          M1 to M7                34,165 and 16
+Top                        hte_top      1          M1 to M7                34,430 and 16
                                                                            SRAMs
 =========================  ===========  =========  =====================  =================
 
@@ -205,11 +205,11 @@ Level               Requirements  Synthesized  Placed, taps and fill
                                                aside
 ==================  ============  ===========  ========================
 Engine              26,000        51,734       59,277 (run e07)
-Top's own cells     14,000        34,165       102,405 (run t14)
-In all              118,000       241,101      339,513
+Top's own cells     14,000        34,430       102,405 (run t14)
+In all              118,000       241,366      339,513
 ==================  ============  ===========  ========================
 
-The synthesized counts are those of the flow in run t14, with
+The synthesized counts are those of the flow in run t22, with
 ``REMOTE_DEPTH`` at 4. The top's counts leave out its 20 macros (four
 engines and 16 SRAMs).
 
@@ -219,8 +219,8 @@ its polarity adds an inverter, and the kit has no flip-flop with an enable,
 so each register with an enable adds a multiplexer gate before its data
 input. In the engine, the 13,470 registers with their 12,912 inverters and
 12,451 enable multiplexers are 38,833 of the 51,734 cells (75%). In the top
-the 11,682 registers with theirs are 25,142 of the 34,165 cells (74%). The
-other logic, 12,901 cells in the engine and 9,023 in the top, is half the
+the 11,967 registers with theirs are 25,146 of the 34,430 cells (73%). The
+other logic, 12,901 cells in the engine and 9,284 in the top, is half the
 engine's estimate and two thirds of the top's.
 
 The first synthesis of the engine, with the planned ``REMOTE_DEPTH`` of 8,
@@ -288,15 +288,15 @@ the SRAMs' wrappers, the read error bits and the response registers.
 Unit                  Registers  Inverters   Enable        Other   Cells   Area (um2)
                                              multiplexers  logic
 ====================  =========  ==========  ============  ======  ======  ==========
-channels, AXI read    2,440      2,400       270           1,630   6,740   1,030
-channels, AXI write   4,448      4,378       4,309         933     14,068  2,101
-channels, FIFO logic  3,944      1,640       877           3,167   9,628   1,725
-crossbar              414        414         71            2,001   2,900   398
-register port         394        393         107           131     1,025   159
-clocks and resets     38         38          3             21      100     17
-top level             4          4           0             74      82      7
-all, units apart      11,682     9,267       5,637         7,957   34,543  5,437
-all, flow (flat)      11,682     8,504       4,956         9,023   34,165  5,361
+channels, AXI read    2,440      2,400       267           1,625   6,732   1,028
+channels, AXI write   4,448      4,388       4,307         977     14,120  2,104
+channels, FIFO logic  3,944      1,641       878           3,171   9,634   1,726
+crossbar              699        126         72            2,297   3,194   486
+register port         394        391         106           141     1,032   160
+clocks and resets     38         38          3             22      101     17
+top level             4          4           0             72      80      7
+all, units apart      11,967     8,988       5,633         8,305   34,893  5,529
+all, flow (flat)      11,967     8,216       4,963         9,284   34,430  5,447
 ====================  =========  ==========  ============  ======  ======  ==========
 
 .. cell-table hte_top end
@@ -348,3 +348,11 @@ was. A later change to the RTL needs a reason from a report, a review
 finding or a failing test, which its commit names. One such change followed,
 f53c6bb, for the same reason in the engine's assertions (gate-level
 scan_shift run of t12), again for simulation only.
+
+The second change is for the top's outline. Five floorplans of the frozen
+RTL (runs t16 to t20) missed the outline goal of 141,300 um2 because the
+broadcast crossed the middle of the engine row twice (Floorplan, section
+Utilization). The crossbar now has a bus register on each side of the row,
+which gives the engines the same beats in the same cycles and leaves the
+engine's RTL and ports as they were (Microarchitecture, section Crossbar
+links).

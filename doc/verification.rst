@@ -351,6 +351,17 @@ acknowledgements into them. Each of these modules has its own
 reset, in the same kind of block. The top's ``gatesim`` check then passed
 24 of 24 runs on t12.
 
+Since run t22 the broadcast has a bus register on each side of the row, and
+the engines read the OR of the two. A third crossbar assertion,
+``one_bucket_granted``, checks that one source at most holds the broadcast
+grant, so that the OR never mixes two buckets. It is judged with the other
+two, and it fired in ``update_heavy`` on a copy of the crossbar that
+granted sources s and s + 2 together. No test shifts the scan chains in
+the middle of a broadcast, because ``scan_shift`` lets the traffic drain
+first. The core reset that follows a shift clears ``bc_in_valid``, and
+``core_reset`` resets the block in full traffic, but a shift in the middle
+of a broadcast is not covered.
+
 Coverage and mutants
 --------------------
 

@@ -5,7 +5,9 @@
 // selected by registers. Requests and results run from an engine's output
 // register to an engine's input register within one core cycle. The
 // broadcast, which runs to all four engines, and the write acknowledgements
-// are registered once in between.
+// are registered once in between. The broadcast has a bus register on each
+// side of the row, each fed by its own two engines, so a bucket crosses the
+// middle of the row once.
 module hte_crossbar
   import hte_pkg::*;
 (
@@ -62,11 +64,19 @@ module hte_crossbar
 
   localparam int BC_BITS = INDEX_BITS + ENTRY_BITS + HALF_BITS;
 
+  localparam int SIDE = ENGINES / 2;
+
   logic [ENGINES-1:0] bc_grant;
   logic               bc_first;
   logic               bc_second;
-  logic [BC_BITS-1:0] bc_bus;
-  logic [1:0]         bc_owner;
+  logic [BC_BITS-1:0] bc_west_bus;
+  logic [BC_BITS-1:0] bc_east_bus;
+  logic               bc_west_owner;
+  logic [1:0]         bc_east_owner;
+  logic [BC_BITS-1:0] bc_west_q;
+  logic [BC_BITS-1:0] bc_east_q;
+  logic               bc_west_owner_q;
+  logic [1:0]         bc_east_owner_q;
 
   // update request switch
   hte_crossbar_switch #(
@@ -122,13 +132,24 @@ module hte_crossbar
     .second  (bc_second)
   );
 
+  // multiplexer of each side
+  // A side's multiplexer gives zeros while the grant is on the other side,
+  // so the OR of the two bus registers is the granted bucket.
   always_comb begin
-    bc_bus = '0;
-    bc_owner = '0;
-    for (int source = 0; source < ENGINES; source++) begin
-      bc_bus = bc_bus | ({BC_BITS{bc_grant[source]}} & {bc_out_index[source], bc_out_entry[source], bc_out_data[source]});
+    bc_west_bus = '0;
+    bc_east_bus = '0;
+    bc_west_owner = '0;
+    bc_east_owner = '0;
+    for (int source = 0; source < SIDE; source++) begin
+      bc_west_bus = bc_west_bus | ({BC_BITS{bc_grant[source]}} & {bc_out_index[source], bc_out_entry[source], bc_out_data[source]});
       if (bc_grant[source]) begin
-        bc_owner = bc_owner | 2'(source);
+        bc_west_owner = bc_west_owner | 1'(source);
+      end
+    end
+    for (int source = SIDE; source < ENGINES; source++) begin
+      bc_east_bus = bc_east_bus | ({BC_BITS{bc_grant[source]}} & {bc_out_index[source], bc_out_entry[source], bc_out_data[source]});
+      if (bc_grant[source]) begin
+        bc_east_owner = bc_east_owner | 2'(source);
       end
     end
   end
@@ -152,11 +173,13 @@ module hte_crossbar
     end
     if (rst_n && checks_on) begin
       granted_bucket_shown : assert ((bc_grant & ~(bc_out_valid & ~(bc_out_first ^ {ENGINES{bc_first}}))) == '0);
+      // the two bus registers are ORed, so one side at most may be granted
+      one_bucket_granted : assert ($onehot0(bc_grant));
     end
   end
 `endif
 
-  // bus register
+  // bus registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bc_in_valid <= 1'b0;
@@ -168,9 +191,14 @@ module hte_crossbar
   end
 
   always_ff @(posedge clk) begin
-    bc_in_owner <= bc_owner;
-    {bc_in_index, bc_in_entry, bc_in_data} <= bc_bus;
+    bc_west_q <= bc_west_bus;
+    bc_east_q <= bc_east_bus;
+    bc_west_owner_q <= bc_west_owner;
+    bc_east_owner_q <= bc_east_owner;
   end
+
+  assign bc_in_owner = {bc_east_owner_q[1], bc_west_owner_q | bc_east_owner_q[0]};
+  assign {bc_in_index, bc_in_entry, bc_in_data} = bc_west_q | bc_east_q;
 
   // write acknowledgements
   // Only the valid is steered to the owner. Entry and error go to every engine
