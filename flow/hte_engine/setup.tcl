@@ -2,7 +2,7 @@
 
 # Outline
 set utilization 0.52
-set aspect_ratio 1.0
+set aspect_ratio 1.16
 set core_margin 1.08
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
