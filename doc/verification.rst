@@ -394,10 +394,10 @@ the first shift of the run, where no channel opened after two ``clk_scan``
 edges in any of the four releases (section Divided clocks in scan shift).
 The bars are 26 of 30, and 14 of 20 in control logic.
 
-The engine's draw leaves three mutants uncaught in the engine's sign-off
-of run r01 (runs e06 and e07 caught the same counts), and the sign-off
-command proved none of them equivalent. No test has been written for them
-yet. By reasoning from the RTL, not by a proof:
+The engine's draw leaves three mutants uncaught by the top's testbench in
+the engine's sign-off (runs e06, e07, r01 and e09 caught the same counts,
+28 of 30 and 19 of 20), and the sign-off command proved none of them
+equivalent. By reasoning from the RTL, not by a proof:
 
 - ``!alloc[e]`` stuck at 1 in the choice of the next entry to allocate
   (``hte_inflight_table``, line 89). The mutant differs from the design
@@ -427,9 +427,33 @@ yet. By reasoning from the RTL, not by a proof:
   engine 3 has written its replica. A test needs entries ``e`` and
   ``e + 1`` in flight at one owner, with engine 3 acknowledging ``e + 1``
   first, and a search on engine 3 that reads the old bucket after the
-  update's result. It has not been written.
+  update's result.
 
-These stand as a weakness of the testbench.
+A bench of the engine alone, ``hte_engine_tb`` (``tests/engine_bench``),
+now answers the second and third. It stands in for the crossbar, the
+channel and the other three engines at the partition's ports, checks every
+read, broadcast, replica write, acknowledgement and result against a model
+of the bucket operations, and has two runs:
+
+- ``reset_ready`` resets the engine four times (at power-up, idle, with the
+  response buffer full and in the middle of a response) and checks that
+  ``resp_ready`` is 0 in every cycle after an edge that samples ``rst_n``
+  at 0, and 1 in the first cycle after the reset ends.
+- ``ack_order`` puts entries 0 and 1 in flight at once and has lane 3
+  acknowledge entry 1 at once and entry 0 only 24 cycles after the other
+  lanes. No update result may leave before all four lanes have
+  acknowledged its write.
+
+Both runs pass on the RTL. On copies of the RTL, the lost reset of
+``ready_q`` failed both runs (``resp_ready is 1 in a cycle that follows an
+edge with rst_n at 0``), and bit 0 of lane 3's entry stuck at 0 failed
+``ack_order`` (``result of update tag 33 (entry 0) offered on xres_out
+before lanes 1000 acknowledged its write``). Both runs pass on the
+allocation mutant, as the argument above expects. The sign-off command runs
+the bench as an extra bench of the engine (``signoff/hte_engine.toml``), so
+it counts in the engine's coverage and mutants checks, but not in a release
+run, which judges the top's testbench alone. The release figures therefore
+stay at 28 of 30 and 19 of 20.
 
 Running
 -------
