@@ -443,17 +443,31 @@ of the bucket operations, and has two runs:
   acknowledge entry 1 at once and entry 0 only 24 cycles after the other
   lanes. No update result may leave before all four lanes have
   acknowledged its write.
+- ``ack_order_all`` does the same for every pair of entries on every
+  lane. In each of four rounds, one for each lane, it fills all 16
+  entries with inserts to empty buckets and holds their
+  acknowledgements. Then, for each pair e and e + 1, the other lanes
+  acknowledge e, the tested lane acknowledges e + 1, and 24 cycles later
+  e.
 
-Both runs pass on the RTL. On copies of the RTL, the lost reset of
-``ready_q`` failed both runs (``resp_ready is 1 in a cycle that follows an
-edge with rst_n at 0``), and bit 0 of lane 3's entry stuck at 0 failed
-``ack_order`` (``result of update tag 33 (entry 0) offered on xres_out
-before lanes 1000 acknowledged its write``). Both runs pass on the
-allocation mutant, as the argument above expects. The sign-off command runs
+All three runs pass on the RTL. On copies of the RTL, the lost reset of
+``ready_q`` failed ``reset_ready`` and ``ack_order`` (``resp_ready is 1 in
+a cycle that follows an edge with rst_n at 0``). Bit 0 of lane 3's entry
+stuck at 0 in the comparison for entry 0 failed ``ack_order`` (``result of
+update tag 33 (entry 0) offered on xres_out before lanes 1000 acknowledged
+its write``). The same fault in the comparison for entry 14, which is the
+one that the sign-off command draws, passes ``ack_order`` and fails
+``ack_order_all`` at entry 14. For an odd entry the fault makes the
+entry's own acknowledgement never match, and ``ack_order_all`` ends on its
+watchdog. All 64 such faults, each lane and entry, failed
+``ack_order_all`` in a build without the RTL's assertions. The runs pass on
+the allocation mutant, as the argument above expects. The sign-off command runs
 the bench as an extra bench of the engine (``signoff/hte_engine.toml``), so
 it counts in the engine's coverage and mutants checks, but not in a release
-run, which judges the top's testbench alone. The release figures therefore
-stay at 28 of 30 and 19 of 20.
+run, which judges the top's testbench alone. With it the engine's mutant
+check caught 29 of 30 and 20 of 20 (a run of its function checks with the
+three runs), and the allocation mutant was the one survivor.
+The release figures stay at 28 of 30 and 19 of 20.
 
 Running
 -------

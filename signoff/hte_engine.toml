@@ -83,4 +83,4 @@ reason = "the scan flops are swapped in and the chains stitched after placement"
 [[extra_bench]]
 top = "hte_engine_tb"
 files = ["rtl/hte_pkg.sv", "rtl/hte_bucket_modify.sv", "rtl/hte_compare.sv", "rtl/hte_dispatch.sv", "rtl/hte_engine.sv", "rtl/hte_hash.sv", "rtl/hte_inflight_table.sv", "rtl/hte_owner.sv", "rtl/hte_owner_age.sv", "rtl/hte_owner_encode.sv", "rtl/hte_query_input.sv", "rtl/hte_read_port.sv", "rtl/hte_remote_queue.sv", "rtl/hte_response_buffer.sv", "rtl/hte_result_output.sv", "rtl/hte_update_queue.sv", "tests/engine_bench/hte_engine_tb.sv"]
-plusargs = ["+test=reset_ready", "+test=ack_order"]
+plusargs = ["+test=reset_ready", "+test=ack_order", "+test=ack_order_all"]

@@ -356,10 +356,7 @@ module hte_engine_tb;
   logic [1:0]            xres_dest;
   lane_ack_t             lane_queue [ENGINES][$];
   longint                lane_latency [ENGINES] = '{0, 5, 8, 3};
-  bit                    lane_hold [ENGINES] = '{default: 1'b0};
-  logic [ENTRY_BITS-1:0] lane_hold_entry [ENGINES] = '{default: '0};
-  bit                    own_ack = 1'b0;
-  logic [ENTRY_BITS-1:0] own_ack_entry;
+  logic [ENTRIES-1:0]    lane_held [ENGINES] = '{default: '0};
   int                    updates_checked = 0;
 
   // rst_n at recent edges
@@ -543,8 +540,7 @@ module hte_engine_tb;
       fail($sformatf("ack_out owner %0d entry %0d error %b, expected owner %0d entry %0d", ack_out_owner,
                      ack_out_entry, ack_out_error, OWNER, entry));
     end
-    own_ack = 1'b1;
-    own_ack_entry = ack_out_entry;
+    lane_queue[OWNER].push_back('{entry: ack_out_entry, due: cycle + lane_latency[OWNER]});
   endfunction
 
   function automatic void watch_lanes();
@@ -737,7 +733,7 @@ module hte_engine_tb;
     end
     return query_queue.size() == 0 && searches.size() == 0 && xreq_queue.size() == 0 && cfg_rows.size() == 0
         && reads.size() == 0 && !response_second && delivered.size() == 0 && written.size() == 0
-        && acks_expected.size() == 0 && lanes_empty && !own_ack && !xreq_second
+        && acks_expected.size() == 0 && lanes_empty && !xreq_second
         && !rd_valid && !wr_valid && !bc_out_valid && !xres_out_valid && !res_valid && !ack_out_valid
         && !resp_valid && ack_in_valid == '0;
   endfunction
@@ -762,7 +758,6 @@ module hte_engine_tb;
     xreq_second = 1'b0;
     bc_second = 1'b0;
     xres_second = 1'b0;
-    own_ack = 1'b0;
   endfunction
 
   // next crossbar grant
@@ -841,20 +836,22 @@ module hte_engine_tb;
       wack_valid_next = 1'b1;
     end
 
-    // acknowledgement lanes
+    // Acknowledgement lanes, the own one included. A held entry lets the
+    // acknowledgements queued behind it pass.
     ack_in_valid_next = '0;
     ack_in_entry_next = '0;
-    if (own_ack) begin
-      ack_in_valid_next[OWNER] = 1'b1;
-      ack_in_entry_next[OWNER*ENTRY_BITS +: ENTRY_BITS] = own_ack_entry;
-      own_ack = 1'b0;
-    end
-    for (int r = 1; r < ENGINES; r++) begin
-      if (lane_queue[r].size() > 0 && lane_queue[r][0].due <= cycle
-          && !(lane_hold[r] && lane_queue[r][0].entry == lane_hold_entry[r])) begin
-        lane_ack = lane_queue[r].pop_front();
-        ack_in_valid_next[r] = 1'b1;
-        ack_in_entry_next[r*ENTRY_BITS +: ENTRY_BITS] = lane_ack.entry;
+    for (int r = 0; r < ENGINES; r++) begin
+      for (int i = 0; i < lane_queue[r].size(); i++) begin
+        lane_ack = lane_queue[r][i];
+        if (lane_ack.due > cycle) begin
+          break;
+        end
+        if (!lane_held[r][lane_ack.entry]) begin
+          lane_queue[r].delete(i);
+          ack_in_valid_next[r] = 1'b1;
+          ack_in_entry_next[r*ENTRY_BITS +: ENTRY_BITS] = lane_ack.entry;
+          break;
+        end
       end
     end
 
@@ -1195,8 +1192,7 @@ module hte_engine_tb;
     // Lane 3 acknowledges entry e + 1 at once and holds entry e until long
     // after lanes 0 to 2 have acknowledged it. An acknowledgement counted
     // for the wrong entry would release entry e in that time.
-    lane_hold_entry[3] = even;
-    lane_hold[3] = 1'b1;
+    lane_held[3][even] = 1'b1;
     responses_allowed = responses_sent + 2;
     waited = 0;
     while (updates[8'h33].acked[2:0] != 3'b111) begin
@@ -1206,7 +1202,7 @@ module hte_engine_tb;
       fail("lane 3 did not acknowledge the odd entry alone first");
     end
     repeat (24) @(negedge clk);
-    lane_hold[3] = 1'b0;
+    lane_held[3][even] = 1'b0;
     wait_update(8'h22, 1'b1);
     wait_update(8'h33, 1'b1);
     expect_update(8'h11, STATUS_MISS, '0, 1'b0);
@@ -1237,6 +1233,114 @@ module hte_engine_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Acknowledgement order over all entries
+
+  // A round fills all sixteen entries with writes and then releases them in
+  // pairs. The lane under test acknowledges entry e + 1 of each pair first
+  // and entry e only ACK_GAP cycles after the other three lanes have. An
+  // acknowledgement of e + 1 counted for e then shows as e's result on
+  // xres_out within that gap, and one counted for neither entry leaves its
+  // result waiting until the step times out.
+  task automatic ack_round(input int lane);
+    localparam int ACK_GAP = 24;
+    logic [TAG_BITS-1:0]   tags [ENTRIES];
+    logic [INDEX_BITS-1:0] indexes [ENTRIES];
+    logic [KEY_BITS-1:0]   keys [ENTRIES];
+    logic [VALUE_BITS-1:0] values [ENTRIES];
+    logic [ENGINES-1:0]    others;
+    logic [TAG_BITS-1:0]   even_tag;
+    logic [TAG_BITS-1:0]   odd_tag;
+    longint                offered;
+    longint                offered_min;
+    longint                offered_max;
+    bit                    queued;
+    int                    waited;
+
+    others = ~(ENGINES'(1) << lane);
+    foreach (lane_held[r]) begin
+      lane_held[r] = '1;
+    end
+
+    // sixteen inserts into empty buckets
+    for (int n = 0; n < ENTRIES; n++) begin
+      tags[n] = TAG_BITS'(128 + lane * ENTRIES + n);
+      indexes[n] = INDEX_BITS'(32'h10_0000 + lane * 32'h1000 + n * 32'h10);
+      keys[n] = {$urandom, $urandom};
+      values[n] = VALUE_BITS'({$urandom, $urandom});
+      send_update(tags[n], OP_INSERT, indexes[n], keys[n], values[n], 2'(1 + n % 3));
+    end
+
+    // every write waiting on every lane
+    waited = 0;
+    queued = 1'b0;
+    while (!queued) begin
+      step(waited, "sixteen writes queued on every lane");
+      queued = 1'b1;
+      for (int r = 0; r < ENGINES; r++) begin
+        queued &= lane_queue[r].size() == ENTRIES;
+      end
+    end
+    if (xreq_in_ready) begin
+      fail("xreq_in_ready at 1 with every entry in flight");
+    end
+
+    // pairs in entry order
+    offered_min = RUN_LIMIT;
+    offered_max = 0;
+    for (int e = 0; e < ENTRIES; e += 2) begin
+      even_tag = entry_tag[e];
+      odd_tag = entry_tag[e + 1];
+
+      // entry e on the other lanes
+      for (int r = 0; r < ENGINES; r++) begin
+        lane_held[r][e] = r == lane;
+      end
+      waited = 0;
+      while ((updates[even_tag].acked & others) != others) begin
+        step(waited, $sformatf("lanes %04b to acknowledge entry %0d", others, e));
+      end
+
+      // entry e + 1 on the lane alone
+      lane_held[lane][e + 1] = 1'b0;
+      waited = 0;
+      while (!updates[odd_tag].acked[lane]) begin
+        step(waited, $sformatf("lane %0d to acknowledge entry %0d", lane, e + 1));
+      end
+      repeat (ACK_GAP) @(negedge clk);
+
+      // entry e on the lane, then e + 1 on the others
+      lane_held[lane][e] = 1'b0;
+      wait_update(even_tag, 1'b1);
+      offered = updates[even_tag].shown_cycle - updates[even_tag].last_ack_cycle;
+      offered_min = (offered < offered_min) ? offered : offered_min;
+      offered_max = (offered > offered_max) ? offered : offered_max;
+      foreach (lane_held[r]) begin
+        lane_held[r][e + 1] = 1'b0;
+      end
+      wait_update(odd_tag, 1'b1);
+    end
+
+    // results and replica
+    wait_quiet($sformatf("the writes of lane %0d's round", lane));
+    for (int n = 0; n < ENTRIES; n++) begin
+      expect_update(tags[n], STATUS_OK, values[n], 1'b1);
+      if (stored(indexes[n]) != BUCKET_BITS'({TAG_USED, values[n], keys[n]})) begin
+        fail($sformatf("replica bucket %06h differs from the insert of update tag %02h", indexes[n], tags[n]));
+      end
+    end
+    $display("ack_order_all: lane %0d late on entries 0 to 14, results offered %0d to %0d cycles after it",
+             lane, offered_min, offered_max);
+  endtask
+
+  task automatic test_ack_order_all();
+    core_reset(RESET_CYCLES);
+    for (int lane = ENGINES - 1; lane >= 0; lane--) begin
+      ack_round(lane);
+    end
+    $display("ack_order_all: %0d update results checked", updates_checked);
+  endtask
+
+  // ------------------------------------------------------------------
   // Test selection
 
   initial begin
@@ -1247,9 +1351,11 @@ module hte_engine_tb;
     case (test_name)
       "reset_ready": test_reset_ready();
       "ack_order": test_ack_order();
+      "ack_order_all": test_ack_order_all();
       "all": begin
         test_reset_ready();
         test_ack_order();
+        test_ack_order_all();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -6,7 +6,7 @@ root=$(cd "$here/../.." && pwd)
 build=${1:-${BUILD_DIR:-$root/build/engine_bench}}
 threads=${BENCH_THREADS:-3}
 period_ns=0.888889
-runs=("+test=reset_ready" "+test=ack_order")
+runs=("+test=reset_ready" "+test=ack_order" "+test=ack_order_all")
 
 if [ "$threads" -gt 3 ]; then
   threads=3
