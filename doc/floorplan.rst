@@ -219,21 +219,21 @@ Utilization
 ~~~~~~~~~~~
 
 The top's utilization counts its own cells (as scan flops, with the taps)
-and the SRAMs over the core area outside the engines' outlines. It is 41.5%
-(41.48%) of 86,988 um2 at the start of placement (run t21, and release run
-r01 on the same layout; 41.1% in runs t01 and t03), below the 52% limit.
+and the SRAMs over the core area outside the engines' outlines. At the
+outline goal it is 52.33% of 68,961 um2 at the start of placement (runs t22
+to t24), over the 52% limit, and the floorplan check fails on that item.
+The outline goal and the limit cannot both hold. The goal of 141,300 um2
+was set as the top at 52% from the frozen RTL's synthesis without its taps.
+Counted with its tap and end-cap cells, as the floorplan check counts
+them, the top was already at 52.3% there, and the second bus register adds
+287 flops. For 52% the core outside the engines would need 69,400 um2, an
+outline of about 141,750 um2. We keep the outline goal, which the sign-off
+command judges, and the utilization stays in the pending list with its
+figure.
 
-The outline goal of 141,300 um2 is the top at 52%: its 35,752 um2 of cells
-and SRAMs at 52% of the core outside the engines, with the engines' 68,818
-um2, which is a core 240.1 um high at the engine row's width. Counted with
-its 15,900 taps, as the floorplan check counts it, the top at that outline
-is at 52.3%, just over the limit. The engine row (131.22 um) and the SRAMs
-(84 um) are fixed, so at 52% the other bands share 24.88 um, where the
-crossbar's 34.83 um, the 5.4 um channel under the engines and the AXI
-band's 16.2 um need 56.43 um. The crossbar band is sized by the wires
-across the busiest cut, not its cells, which fill a tenth of it. We tried
-four floorplans at the goal's outline and one between, each judged at
-placement and global route:
+Until run t21 the top met the limit easily, at 41.5% of 86,988 um2, because
+its outline was 159,475 um2. Five floorplans of the frozen RTL tried to
+reach the goal, each judged at placement and global route:
 
 =====  ==============================================  =====================================
 Run    Floorplan                                       Outcome
@@ -253,21 +253,23 @@ t20    t14's bands without the AXI band, the AXI pins  150,122 um2, routed, but 
                                                        41.8 ps at sign-off
 =====  ==============================================  =====================================
 
-What limits the outline is the east-west wiring of the crossbar. About
-1,500 wires cross the busiest cut between engines 1 and 2, and over the
-engines only the reserved third of M6 is open to them. Under the engines
-they compete with the channels' own links, and the M6 tracks over the
-SRAMs are too far from the crossbar's pins to be reached without detours
-that cost hundreds of picoseconds. The AXI registers fit in the SRAM band's
-free columns once their pins stand in those columns (t18, t20), but in t20
-the moved placement put the crossbar's acknowledgement registers at the
-far end of the row from engine 0, and those links, which have no register
-between the crossbar and the engines, missed. The top therefore keeps the
-bands of t14 (run t21, 159,475 um2), and the goal stays open in the pending
-list with this cause. Reserving half of the engine's M6 instead of a third
-would give a crossbar band of 23.49 um and still 141,703 um2, and a
-broadcast that crosses the cut once would need a second bus register,
-which the frozen RTL does not have.
+What limited the outline was the east-west wiring of the crossbar. About
+1,500 wires crossed the busiest cut, and over the engines only the reserved
+third of M6 was open to them. The broadcast crossed the cut twice, and in
+t20 the acknowledgement registers moved with the placement to the far end
+of the row. Three changes, planned from the cut count, reach the goal
+together:
+
+- a broadcast register on each side of the row, so that the bus crosses
+  the cut once (1,238 wires instead of 1,508),
+- an engine 1.16 times as tall as wide at the same area, which shortens
+  the row by 37 um and gives the top 16 reserved bands over each engine,
+- no AXI band, with the AXI pins and registers in the SRAM band's free
+  columns as in t20, and the acknowledgement and bus registers placed by
+  script at the middle of the row.
+
+The outline that results is 540.432 x 261.360 um, 141,247 um2, with a
+crossbar band of 26.43 um (runs t22 and after).
 
 Power grid
 ~~~~~~~~~~

@@ -8,6 +8,7 @@ source $here/setup.tcl
 
 load_stage floorplan
 source $here/reset.tcl
+source $here/crossbar_registers.tcl
 
 # Chain i runs from scan_in[i] through a share of the top's flops into
 # engine i/4's chain i%4, then through a short tail of flops by the west

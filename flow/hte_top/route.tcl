@@ -18,7 +18,16 @@ source $here/setup.tcl
 set corners {slow fast}
 set clock_layer_low M4
 set layer_adjustment 0.25
-set hold_margin 10
+# The top has no cell pins on M6 and M7, and in the crossbar band M6 is the
+# only east-west layer above M4, so the router keeps less of them in reserve.
+# With 25% everywhere the busiest cut ended its global route 3,791 tracks
+# over (run t22).
+set upper_layers M6-M7
+set upper_layer_adjustment 0.10
+# Hold is repaired here on global routes with 3 ps more than the 10 ps
+# margin that the engine's flow keeps, because the routed top of run t23
+# ended 2 ps under the margin aimed at (+8.0 ps at FF).
+set hold_margin 13
 set hold_buffer_percent 40
 set repair_area_per_period 20
 set extraction_rules $platform/rcx_patterns.rules
@@ -52,6 +61,7 @@ puts "route: [buffer_bare_ports $port_buffer $unbuffered_ports] port buffers"
 detailed_placement
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layer_low-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
+set_global_routing_layer_adjustment $upper_layers $upper_layer_adjustment
 set fast_nets [fast_net_names $fast_ports $fast_pins]
 puts "route: [llength $fast_nets] nets on $fast_layers"
 set long_nets {}

@@ -1,21 +1,23 @@
 # Top settings
 
 # Outline
-# Four bands from north to south hold the crossbar, the engines, the SRAMs
-# and the AXI registers. The register port, clocks and resets sit at the
-# west end.
+# Three bands from north to south hold the crossbar, the engines and the
+# SRAMs, with the AXI registers in the SRAM band's free columns. The register
+# port, clocks and resets sit at the west end. The crossbar band is at least
+# what the wires across the busiest cut need, and takes all the height that
+# the outline goal leaves.
 set utilization 0.52
+set die_area_goal 141300
 set core_margin 2.16
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
-set crossbar_cut_wires 1508
+set crossbar_cut_wires 1238
 set crossbar_layers {M4 M6}
 set crossbar_track_use 0.7
 set reserved_track_use 0.9
 set west_strip 10.8
 set east_strip 5.4
-set axi_band 16.2
 
 # Engine row
 set engine_master hte_engine
@@ -33,6 +35,7 @@ set sram_pairs {{fakeram7_256x256 fakeram7_256x256} {fakeram_256x128 fakeram7_25
 set sram_channel_instance u_channel%d
 set sram_halo 1.08
 set sram_channel 12.96
+set sram_channel_slack 0.01
 
 # Routing
 set min_layer M2
@@ -44,6 +47,7 @@ set pin_layers_vertical {M5 M7}
 set pin_layers_horizontal {M4 M6}
 set pins_north {qry* res*}
 set pins_south {axi*}
+set axi_pin_layers {M5 M7}
 set pins_west {clk_core clk_scan rst_* div_sync scan_* cfg_*}
 set pin_corner_keepout 2.0
 
