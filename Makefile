@@ -14,7 +14,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: all synth floorplan place views clock route final signoff-engine pictures final-pictures check-floorplan check-floorplan-fails \
   check-runs equivalence ci-flow ci clean-flow hte_engine hte_top FORCE \
   model bench bench4 check-clocks check-reset-x check-reset-x-netlist check-scan check-vt check-vt-fails readme-picture \
-  top-clock top-route top-final signoff-top check-flat check-flat-fails \
+  top-clock top-route top-eco top-final signoff-top check-flat check-flat-fails \
   signoff check-final count-cells count-cells-fails handoff handoff-fails \
   cell-tables cell-tables-fails
 all: place pictures check-floorplan
@@ -219,7 +219,13 @@ $(TOP)/route.key: $(TOP)/clock.odb $(TOP_FLOW) flow/hte_top/route.tcl FORCE
 $(TOP)/route.odb $(TOP)/route.def &: $(TOP)/route.key
 	$(call layout,hte_top,route)
 
-$(TOP)/final.key: $(TOP)/route.odb $(TOP_FLOW) flow/hte_top/finish.tcl FORCE
+$(TOP)/eco.key: $(TOP)/route.odb $(TOP_FLOW) flow/hte_top/eco.tcl FORCE
+	$(call write_key,$(BACK_END_KEY))
+
+$(TOP)/eco.odb $(TOP)/eco.def &: $(TOP)/eco.key
+	$(call layout,hte_top,eco)
+
+$(TOP)/final.key: $(TOP)/eco.odb $(TOP_FLOW) flow/hte_top/finish.tcl FORCE
 	$(call write_key,$(BACK_END_KEY))
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.key
@@ -232,6 +238,7 @@ $(TOP)/final.gds: $(TOP)/final.def $(hte_top_MACRO_GDS)
 
 top-clock: $(TOP)/clock.odb
 top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.def $(TOP)/final.gds
 
 # Flat timing across the levels: the top's final netlist with each engine's

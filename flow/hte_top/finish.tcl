@@ -26,7 +26,7 @@ proc design_cell_figures {fill_patterns} {
   return [list $count $area]
 }
 
-load_top_stage route $corners
+load_top_stage eco $corners
 check_placement
 
 # Final database

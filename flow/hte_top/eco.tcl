@@ -1,0 +1,89 @@
+# Top timing ECO on the routed database
+
+set here [file dirname [file normalize [info script]]]
+source $here/../lib/setup.tcl
+source $here/../lib/place.tcl
+source $here/../lib/corners.tcl
+source $here/../lib/route.tcl
+source $here/../lib/scan.tcl
+source $here/back_end.tcl
+source $here/setup.tcl
+
+# Settings
+# The repairs before routing aim at met timing on estimated wires, and the
+# routed top of run t23 ended 3.5 ps short at one end, with four ends under
+# the 23 ps that t21 kept in hand. This stage times the routed wires and
+# repairs the ends that are closer than these margins, so that the top
+# keeps at least t21's margins at sign-off.
+set corners {slow fast}
+set clock_layer_low M4
+set extraction_rules $platform/rcx_patterns.rules
+set eco_setup_margin 30
+set eco_hold_margin 10
+set eco_setup_target 25
+set eco_passes 3
+set eco_route_calls 3
+set fill_cells {}
+foreach vt {R L} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+proc read_extracted {name corners} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $::results/$name.spef
+  foreach corner $corners {
+    read_spef -corner $corner $::results/$name.spef
+  }
+}
+
+load_top_stage route $corners
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_layer_low-$max_layer
+estimate_parasitics -placement
+read_extracted eco_routed $corners
+write_corner_summary eco_routed $corners
+report_long_paths $results/eco_routed_long_paths.rpt
+
+# Repairs on the routed wires
+# Fill comes out so that a resized or new cell finds room, and goes back
+# once the cells are legal. The router keeps every sound wire and routes
+# only what the repairs cut or added; a call that stops with violations
+# left is followed by another, which goes on from its wires. Hold is mostly
+# repaired before routing, with a larger margin, and here only at the ends
+# that miss this margin. Left to keep slack in hand at the others too, the
+# repair added 5,347 buffers on t23's layout and 4,544 on t25's, for one end
+# under the margin, and the router could not close around them. The routed
+# wires of a repaired net differ from the repair's estimate, so a pass that
+# leaves an end under the target on extracted wires is followed by another.
+for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  puts [format "eco: pass %d starts at setup %.1f ps, hold %.1f ps" $pass $setup $hold]
+  if {$setup >= $eco_setup_target && $hold >= $eco_hold_margin} {
+    break
+  }
+  remove_fillers
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+  detailed_placement
+  check_placement
+  filler_placement $fill_cells
+  global_connect
+  for {set call 1} {$call <= $eco_route_calls} {incr call} {
+    detailed_route -output_drc $results/eco_drc.rpt -bottom_routing_layer $min_layer \
+      -top_routing_layer $max_layer -verbose 1
+    set violations [route_violations eco_drc.rpt]
+    puts "eco: pass $pass, routing call $call left $violations violations"
+    if {$violations == 0} {
+      break
+    }
+  }
+  read_extracted eco_pass$pass $corners
+}
+
+report_stage eco
+write_corner_summary eco $corners
+
+stage_hook top_eco
+save_stage eco
