@@ -12,10 +12,13 @@ source $here/setup.tcl
 # Settings
 # The repairs before routing aim at met timing on estimated wires, and the
 # routed top of run t23 ended 3.5 ps short at one end, with four ends under
-# the 23 ps that t21 kept in hand. This stage times the routed wires and
-# repairs the ends that are closer than these margins, so that the top
-# keeps at least t21's margins at sign-off.
+# the 23 ps that t21 kept in hand. This stage times the routed wires in both
+# modes and repairs the ends that are closer than these margins, so that
+# the top keeps at least t21's margins at sign-off. Timed in the functional
+# mode alone, it left an AXI input 1.2 ps short of hold in shift (run t25).
 set corners {slow fast}
+set shift_constraints constraints/hte_top_shift.sdc
+set shift_corners {shift_slow shift_fast}
 set clock_layer_low M4
 set extraction_rules $platform/rcx_patterns.rules
 set eco_setup_margin 30
@@ -30,19 +33,44 @@ foreach vt {R L} {
   }
 }
 
-proc read_extracted {name corners} {
+# One set of extraction rules serves every corner, so the file is read for
+# all of them, in both modes. The port budgets count from the register
+# nearest the mean clock arrival, which the extracted wires move, so both
+# modes' constraints are read again after them. With the register found on
+# the estimates, the ECO saw shift's hold at an AXI input 10.6 ps better
+# than sign-off did (run t25).
+proc read_extracted {name} {
   extract_parasitics -ext_model_file $::extraction_rules
   write_spef $::results/$name.spef
-  foreach corner $corners {
-    read_spef -corner $corner $::results/$name.spef
-  }
+  read_spef $::results/$name.spef
+  set_mode func
+  read_clocked_constraints
+  set_mode shift
+  read_sdc -mode shift $::shift_constraints
+  set_propagated_clock [all_clocks]
+  unset_input_delay -clock clk_core [get_ports div_sync]
+  set_mode func
 }
 
-load_top_stage route $corners
+# Worst slack over both modes, in ps
+proc worst_slack_of {side} {
+  set worst ""
+  foreach mode {shift func} {
+    set_mode $mode
+    set slack [sta::worst_slack $side]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+load_top_stage route $corners {func shift}
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layer_low-$max_layer
 estimate_parasitics -placement
-read_extracted eco_routed $corners
+read_extracted eco_routed
 write_corner_summary eco_routed $corners
+write_corner_summary eco_routed_shift $shift_corners
 report_long_paths $results/eco_routed_long_paths.rpt
 
 # Repairs on the routed wires
@@ -57,8 +85,8 @@ report_long_paths $results/eco_routed_long_paths.rpt
 # wires of a repaired net differ from the repair's estimate, so a pass that
 # leaves an end under the target on extracted wires is followed by another.
 for {set pass 1} {$pass <= $eco_passes} {incr pass} {
-  set setup [sta::worst_slack -max]
-  set hold [sta::worst_slack -min]
+  set setup [worst_slack_of -max]
+  set hold [worst_slack_of -min]
   puts [format "eco: pass %d starts at setup %.1f ps, hold %.1f ps" $pass $setup $hold]
   if {$setup >= $eco_setup_target && $hold >= $eco_hold_margin} {
     break
@@ -79,11 +107,12 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
       break
     }
   }
-  read_extracted eco_pass$pass $corners
+  read_extracted eco_pass$pass
 }
 
 report_stage eco
 write_corner_summary eco $corners
+write_corner_summary eco_shift $shift_corners
 
 stage_hook top_eco
 save_stage eco
