@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and who worked concrete cases through it. A second review of the plan
 added cases S1 to S4, and a review of the top's floorplan without the AXI band (run t20) added
-T1 to T10. The final top (run t21) keeps the AXI band, so T4 to T6 and
-T10 concern a floorplan that was built and then left. Each row gives the failing case, its severity, the fix
+T1 to T10. Run t21 kept the AXI band, so T4 to T6 and T10 concern a
+floorplan that was built and then left. A review of the crossbar's two bus
+registers and the top's outline at its goal (runs t22 and after), by a
+reviewer with no part in the change, added U1 to U8. Each row gives the failing case, its severity, the fix
 now in the specification (or the reason for none) and the test or run that
 covers it. Test names are runs of the top-level testbench (``+test=NAME``)
 unless another script is named. Rows covered by a layout run name that
@@ -259,3 +261,68 @@ run.
      - Sign-off measures the drop on the final layout, with each engine at
        its own run's power.
      - Run t21's sign-off (``ir``).
+   * - U1
+     - With a bus register on each side ORed together, two buckets granted
+       at once, or the beats of one bucket split across the sides, would
+       mix on the bus.
+     - none
+     - The arbiter's grant is one-hot and held for both beats, and the side
+       without the grant loads zeros, so the OR carries only the granted
+       beat. An assertion now checks that one side at most is granted; it
+       fired on a copy of the crossbar that granted two sources at once.
+     - ``update_heavy``, ``visibility``, ``mixed``; assertions
+       ``one_bucket_granted`` and ``granted_bucket_shown``.
+   * - U2
+     - The ready rule (room for two more whole transfers) might have leaned
+       on the single bus register.
+     - none
+     - The depth from grant to the queue's count is unchanged: grant in
+       cycle t + 1, ``bc_in_valid`` in t + 2, ``ready`` counts the bucket
+       in t + 3.
+     - ``update_heavy``, ``write_stall``.
+   * - U3
+     - The microarchitecture document said that a scan shift clears the
+       bus, but ``bc_in_valid`` is itself shifted. No test shifts in the
+       middle of a broadcast, because ``scan_shift`` lets the traffic drain
+       first.
+     - minor
+     - Text corrected: the core reset after a shift clears the bus. The
+       missing test is listed in the verification plan.
+     - ``core_reset`` resets in full traffic; shift in the middle of a
+       broadcast is not covered.
+   * - U4
+     - The second bus register might change the latency from key to AR,
+       the read interval or the update rate.
+     - none
+     - The broadcast follows the owner's AR register, keeps one register
+       stage and carries one bucket every two core cycles.
+     - ``latency``, ``workload`` (read interval 2.00).
+   * - U5
+     - At the outline goal of 141,300 um2 the top's cells with their taps
+       are 52.33% of the core outside the engines, over the 52% limit.
+     - serious
+     - No layout change can meet both: the top needs 141,900 um2 for 52%,
+       and the second bus register adds 287 flops. The outline goal binds,
+       and the utilization stays in the pending list with its figure.
+     - ``check_floorplan.py`` (fails on this item alone); ``signoff/pending``.
+   * - U6
+     - The SRAM pairs of group 0 stood 12.961 um apart, 1 nm over the
+       12.96 um channel, because the placer moves a macro to its grid.
+     - moderate
+     - The east SRAM of each pair is asked for a channel 10 nm narrower.
+     - ``check_floorplan.py``: macro orientation SRAMs (run t23).
+   * - U7
+     - Nothing kept each bus register on its own side of the middle. They
+       spread over 180 um across it, and 142 of their nets crossed it
+       (run t22), where the band's wires were already short.
+     - moderate
+     - Both registers are placed by script just west and east of the middle,
+       beside the acknowledgement registers.
+     - Runs t23 and after: global route by band.
+   * - U8
+     - The write-acknowledgement registers, now fixed at the middle of the
+       row, might still be too far from the end engines.
+     - none
+     - No leg is longer than half the row, against the full row of t20.
+     - Sign-off setup, ``func``, SS.
+

@@ -108,6 +108,17 @@ this file.
      - 0 (router)
      - 60,322 without taps
      - 9,460
+   * - e09
+     - 2026-12-21
+     - hte_engine
+     - final database, GDS, sign-off (FAIL on record alone, before the record run)
+     - -19.7 (flow), +6.5 (sign-off)
+     - -0.49 (flow)
+     - +6.6 (FF, flow), +6.7 (FF, sign-off)
+     - 0
+     - 0 (router), drc passed
+     - 59,535 without fill and taps
+     - 9,374
    * - t01
      - 2026-12-20
      - hte_top
@@ -339,6 +350,50 @@ this file.
      - 0 (router), drc passed
      - 97,930 without fill and taps
      - 12,982
+   * - t22
+     - 2026-12-21
+     - hte_top
+     - global route, stopped
+     - -74.6 (global route)
+     - -0.89
+     - not run
+     - 3,791 tracks, none short
+     - not run
+     - not counted
+     - not counted
+   * - t23
+     - 2026-12-21
+     - hte_top
+     - final database; the first ECO failed to route
+     - -3.5 (flow)
+     - -0.004
+     - +8.0 (FF, flow)
+     - 1,532 tracks, none short
+     - 0 (router)
+     - not counted
+     - not counted
+   * - t24
+     - 2026-12-21
+     - hte_top
+     - global route, stopped
+     - -94.6 (global route)
+     - -1.70
+     - -2.0 (FF, global route)
+     - 2,112 tracks, none short
+     - not run
+     - not counted
+     - not counted
+   * - t25
+     - 2026-12-21
+     - hte_top
+     - final database after the ECO stage, GDS
+     - +28.2 (flow)
+     - 0
+     - +10.5 (FF, flow), +10.1 (shift, FF, flow)
+     - 1,532 tracks, none short
+     - 0 (router)
+     - 94,902 without fill and taps
+     - not counted
    * - r01
      - 2026-12-21
      - both
