@@ -208,9 +208,9 @@ Edge   Ports                                        Pins    Placed
 =====  ===========================================  ======  ==========================
 north  ``qry<e>_*``, ``res<e>_*``                   1,060   over engine e
 south  ``axi<e>_*``                                 4,408   under the free columns of
-                                                            group e, every track of M5
-                                                            and M7 that no strap covers,
-                                                            in name order
+                                                            group e, spread in name
+                                                            order over the M5 and M7
+                                                            tracks that no strap covers
 west   ``cfg_*``, clocks, resets, ``div_sync``,     123     whole edge
        ``scan_*``
 =====  ===========================================  ======  ==========================

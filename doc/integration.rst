@@ -8,8 +8,9 @@ the top sixteen times, one for every four HBM3E pseudo-channels. Each
 instance takes ``clk_core`` from the chip PLL, one supply, three resets, four
 query and result streams from the host, four AXI4 channels to the memory
 controller, a register port on the management fabric and sixteen scan chains.
-The figures below come from the top's final layout of run t21 and from the
-engine's of run e07, and each names its run.
+The layout figures below come from the top's final layout of run t25 and from
+the engine's of run e09. The timing, power and sign-off figures come from
+earlier runs, t21 and e07 for the most part, and each figure names its run.
 
 Outline and pins
 ----------------
@@ -18,54 +19,60 @@ Outline and pins
    :header-rows: 1
    :widths: 26 74
 
-   * - Item (run t21)
+   * - Item (run t25)
      - Value
    * - Die
-     - 577.368 x 276.210 um, origin at the south-west corner
+     - 540.432 x 261.360 um, origin at the south-west corner
    * - Core
-     - 573.048 x 271.890 um, inside a margin of 2.16 um
+     - 536.112 x 257.040 um, inside a margin of 2.16 um
    * - Bands, south to north
-     - AXI registers y = 2.16 to 18.36 um, SRAMs 18.36 to 102.36 um, a
-       channel to 107.76 um, engines 107.76 to 238.98 um, crossbar 238.98 to
-       274.05 um, with the register port, clocks and resets in a 10.8 um
-       strip at the west end
+     - SRAMs, with the AXI registers in their free columns, y = 2.16 to
+       86.16 um, a channel to 91.584 um, engines 91.584 to 232.794 um,
+       crossbar 232.794 to 259.200 um, with the register port, clocks and
+       resets in a 10.8 um strip at the west end
    * - Engines
-     - ``u_engine0`` to ``u_engine3``, 131.112 x 131.220 um each, R0, lower
-       left corners at x = 12.960, 154.944, 296.784 and 438.768 um, y =
-       107.760 um
+     - ``u_engine0`` to ``u_engine3``, 121.878 x 141.210 um each (run e09),
+       R0, lower left corners at x = 12.960, 145.728, 278.352 and
+       410.976 um, y = 91.584 um
    * - North edge
-     - ``qry<e>_*`` and ``res<e>_*``, 1,060 pins, 654 on M5 and 406 on M7,
-       with engine e's group over engine e at x = 23.8 to 138.3, 165.8 to
-       280.3, 307.7 to 422.2 and 449.7 to 564.1 um
+     - ``qry<e>_*`` and ``res<e>_*``, 1,060 pins, 707 on M5 and 353 on M7,
+       with engine e's group over engine e at x = 23.3 to 128.9, 156.1 to
+       261.7, 288.7 to 394.3 and 421.4 to 527.0 um
    * - South edge
-     - ``axi<e>_*``, 4,408 pins (1,102 a channel), 2,548 on M5 and 1,860 on
-       M7, with channel e's group under column e at x = 2.0 to 149.0, 149.6
-       to 287.7, 291.5 to 398.6 and 433.4 to 539.1 um
+     - ``axi<e>_*``, 4,408 pins (1,102 a channel), 2,589 on M5 and 1,819 on
+       M7, with channel e's group under SRAM group e at x = 2.0 to 140.2,
+       140.4 to 273.0, 273.0 to 405.6 and 405.6 to 538.4 um, in the five
+       free columns of the group and under none of its SRAMs
    * - West edge
-     - ``cfg_*``, clocks, resets, ``div_sync`` and ``scan_*``, 123 pins, 72 on
-       M4 and 51 on M6, spread over y = 2.0 to 274.1 um
+     - ``cfg_*``, clocks, resets, ``div_sync`` and ``scan_*``, 123 pins, 74 on
+       M4 and 49 on M6, spread over y = 2.0 to 259.3 um
    * - West edge, single pins
-     - ``clk_core`` M6 y = 101.520, ``clk_scan`` M6 103.312, ``div_sync`` M6
-       101.264, ``scan_mode`` M4 102.636, ``scan_en`` M6 236.816,
-       ``rst_mem_n`` M4 84.492, ``rst_cfg_n`` M4 97.932, ``rst_core_n`` M4
-       145.644 um
+     - ``clk_core`` M4 y = 91.500, ``clk_scan`` M4 90.540, ``div_sync`` M6
+       91.536, ``scan_mode`` M4 91.212, ``scan_en`` M4 230.604,
+       ``rst_mem_n`` M4 72.972, ``rst_cfg_n`` M6 88.464, ``rst_core_n`` M6
+       135.312 um
    * - East edge
      - no pins
    * - Supply pins
-     - 53 VSS and VDD pairs of M7 straps over y = 2.151 to 274.059 um, every
-       10.8 um from x = 4.048 um (VSS) and 5.136 um (VDD), and shorter straps
-       over y = 98.136 to 245.688 um in the engine row, 55 VDD and 56 VSS pin
-       shapes in all
+     - 50 VSS and VDD pairs of M7 straps over y = 2.151 to 259.209 um, every
+       10.8 um from x = 4.048 um (VSS) and 5.136 um (VDD), and one shorter
+       strap of each in the engine row, VDD at x = 139.904 um over y = 89.880
+       to 237.048 um and VSS at x = 535.872 um over y = 89.496 to
+       236.664 um, 51 VDD and 51 VSS pin shapes in all
 
-Queries and results enter at the north edge over the engine that takes them,
-each engine's SRAM group and AXI registers lie in a column under it, and the
-AXI pins of that column sit on the south edge below it, so the chip's host
-streams and memory channels meet the block on opposite long sides (Floorplan,
-sections Bands and Pins). A pin's layer runs at right angles to its edge,
-every group spreads over both layers of its edge, no pin lies within 2 um of
-a corner, and the pin shapes are 0.024 x 0.084 um on M5, 0.032 x 0.069 um on
-M7 and the same turned on M4 and M6. The LEF abstract of the hand-off holds
-the exact positions and takes precedence over this table.
+Queries and results enter at the north edge over the engine that takes them.
+Each engine's SRAM group lies under it, and the AXI registers of its channel
+sit in the group's free columns, its two logic channels and the gaps beside
+and between its SRAM pairs. The channel's AXI pins stand on the south edge
+under those columns, beside their registers, spread in name order over the M5
+and M7 tracks that no supply strap covers. The chip's host streams and memory
+channels thus meet the block on opposite long sides (Floorplan, sections
+Bands, SRAM groups and Pins). A pin's layer runs at right angles to its edge,
+every group spreads over both layers of its edge, no pin is centred closer
+than 2 um to a corner, and the pin shapes are 0.024 x 0.084 um on M5,
+0.032 x 0.069 um on M7 (0.070 um long on the south edge) and the same turned
+on M4 and M6. The LEF abstract of the hand-off holds the exact positions and
+takes precedence over this table.
 
 Supply and power grid
 ---------------------
@@ -87,14 +94,14 @@ dynamic drop has been analyzed.
 Routing over the block
 ----------------------
 
-The top uses every layer from M1 to M7 over its whole outline. Its signals
-run on M2 to M7, with 183,275 um of wire on M7 alone in run t21, and its
-supply mesh takes about 15% of the M7 tracks outside the engines. The chip
-must therefore keep its own wires and shapes on M7 and below outside the
-outline, and may route over the block on M8 and M9, where nothing of the
-block lies. The router left no wire above M7 in run t21, and sign-off's
-routing check of the same run found no net there. The chip reaches a signal pin
-from outside the outline on the pin's own layer.
+The top uses every layer from M1 to M7 over its whole outline. Its signals run
+on M2 to M7, with 231,004 um of wire on M7 alone in run t25, and its supply
+mesh takes about 12% of the M7 tracks. The chip must therefore keep its own
+wires and shapes on M7 and below outside the outline, and may route over the
+block on M8 and M9, where nothing of the block lies. The router left no wire
+or via above M7 in run t25, and sign-off's routing check of run t21 found no
+net there. The chip reaches a signal pin from outside the outline on the pin's
+own layer.
 
 Inside, the engines route up to M6 and leave a third of their M6 tracks to the
 top's crossbar and bus wires (Floorplan, section M6 reservation). The top
@@ -307,19 +314,19 @@ Scan
 ----
 
 The block has sixteen chains from ``scan_in[i]`` to ``scan_out[i]``. Chain i
-runs through a sixteenth of the top's 11,646 scan flops, those of column
-i / 4, then through engine i / 4's chain i % 4 of 3,367 or 3,368 flops, and
-ends on two top flops by the west edge. The final netlist of run t21 has
+runs through a sixteenth of the top's 11,931 scan flops, those of column
+i / 4, then through engine i / 4's chain i % 4 of 3,367 or 3,368 flops (run
+e09), and ends on two top flops by the west edge. The final netlist of run t25 has
 these lengths, and on the chains marked inverted ``scan_out[i]`` gives the
 complement of the bit shifted in.
 
 ======  ================  ================  ================  ================
 Engine  Chain 4e          Chain 4e + 1      Chain 4e + 2      Chain 4e + 3
 ======  ================  ================  ================  ================
-0       4,094             4,096             4,095, inverted   4,096
-1       4,095, inverted   4,096             4,095, inverted   4,096
-2       4,094             4,096             4,095, inverted   4,096
-3       4,095, inverted   4,096             4,095, inverted   4,096
+0       4,112             4,114             4,112             4,114
+1       4,112             4,114             4,113, inverted   4,114
+2       4,112             4,114             4,113, inverted   4,114
+3       4,112             4,114             4,113, inverted   4,114
 ======  ================  ================  ================  ================
 
 Shift needs ``scan_mode`` and ``scan_en`` at 1, ``clk_scan`` at 10 ns and
