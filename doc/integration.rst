@@ -10,7 +10,8 @@ query and result streams from the host, four AXI4 channels to the memory
 controller, a register port on the management fabric and sixteen scan chains.
 The layout figures below come from the top's final layout of run t25 and from
 the engine's of run e09. The timing, power and sign-off figures come from
-earlier runs, t21 and e07 for the most part, and each figure names its run.
+release run r02, which rebuilt those two layouts from a clean checkout and
+signed them off, and each figure names its run.
 
 Outline and pins
 ----------------
@@ -88,7 +89,7 @@ over each SRAM, and the M7 mesh lands on the engines' M6 supply pins
 The chip must join every M7 strap from its own M8 straps. Sign-off holds each
 of the top's M7 pin shapes at the ideal supply, so the drop figures under IR
 drop hold only when the chip feeds all of them. The workload draws about
-420 mA on average (294.1 mW at 0.7 V, run t21). Neither peak current nor
+418 mA on average (292.7 mW at 0.7 V, run r02). Neither peak current nor
 dynamic drop has been analyzed.
 
 Routing over the block
@@ -99,7 +100,7 @@ on M2 to M7, with 231,004 um of wire on M7 alone in run t25, and its supply
 mesh takes about 12% of the M7 tracks. The chip must therefore keep its own
 wires and shapes on M7 and below outside the outline, and may route over the
 block on M8 and M9, where nothing of the block lies. The router left no wire
-or via above M7 in run t25, and sign-off's routing check of run t21 found no
+or via above M7 in run t25, and sign-off's routing check of run r02 found no
 net there. The chip reaches a signal pin from outside the outline on the pin's
 own layer.
 
@@ -153,38 +154,39 @@ around it.
      - Latest register SS, FF (ps)
      - Skew SS, FF (ps)
    * - clk_core
-     - 454.3, 346.7, 286.9
-     - 26.5 of 9 registers (at most 44.4)
-     - 511.1, 322.3
-     - 70.2, 43.9
+     - 460.5, 350.3, 289.6
+     - 6.6 of 10 registers (at most 44.4)
+     - 518.1, 328.8
+     - 90.8, 61.4
    * - clk_mem
-     - 455.1, 343.4, 281.7
-     - 15.0 of 4,664 registers (at most 88.9)
-     - 506.4, 315.0
-     - 25.4, 21.9
+     - 465.1, 347.8, 283.8
+     - 28.5 of 4,664 registers (at most 88.9)
+     - 518.0, 320.7
+     - 42.7, 37.9
    * - clk_cfg
-     - 462.2, 349.8, 287.3
-     - 0.5 of 80 registers (at most 177.8)
-     - 496.8, 305.9
-     - 0.9, 1.2
+     - 455.2, 344.6, 283.4
+     - 1.4 of 80 registers (at most 177.8)
+     - 480.1, 295.3
+     - 2.9, 2.5
    * - clk_scan, shift
-     - 471.9, 356.2, 291.9
-     - 14.5 of 4,746 registers (at most 500)
+     - 482.4, 364.5, 299.2
+     - 30.6 of 4,747 registers (at most 500)
      - not reported
-     - 63.9, 43.3
+     - 90.8, 61.4
 
 Arrivals count from the clock pin, the ``clk_core`` pin for the divided
 clocks. The mean arrivals and the port registers' spread around them come from
-the sign-off of run t21, and the latest arrival and the skew over every
-register, the engines' included, from the flat timing of run t21, against
+the sign-off of run r02, and the latest arrival and the skew over every
+register, the engines' included, from the flat timing of run r02, against
 limits of 600 ps (700 ps for the divided clocks) and 100 ps. The ``clk_core``
-skew counts the FIFO SRAMs, which are its earliest sinks at SS. In run t21
-each response SRAM whose inputs missed hold takes its clock from a branch of
-its own, up to 60 ps ahead of its leaf. At the register pairs that cross
-between ``clk_core`` and a divided clock the skew is 54.1 ps to ``clk_mem``
-and 17.8 ps to ``clk_cfg`` at SS (30.5 and 9.0 ps at FF), against 80 ps. In
-functional operation ``clk_scan`` reaches the switch's own registers after 24
-to 29 ps at SS (run t21).
+skew counts the FIFO SRAMs, which are its earliest sinks at SS. In run r02
+each FIFO SRAM whose inputs missed hold takes its clock from a branch of its
+own, up to 60 ps ahead of its leaf. These are the eight response SRAMs and
+three of the pending-request SRAMs. At the register pairs that cross
+between ``clk_core`` and a divided clock the skew is 77.8 ps to ``clk_mem``
+and 14.3 ps to ``clk_cfg`` at SS (47.5 and 15.9 ps at FF), against 80 ps. In
+functional operation ``clk_scan`` reaches the switch's own registers after 30
+to 36 ps at SS (run r02).
 
 Port budgets
 ------------
@@ -260,12 +262,12 @@ bounded from the pin to one cycle of its domain (888.889, 1,777.778 and
 ``qry<e>_ready`` within 534 ps and ``res<e>_valid`` within 489 ps and no
 transfer is offered or taken at the next edge. The release is timed by the
 block's synchronizers, so the chip may drive the resets from any clock. In
-run t21 the core reset runs along the engine row through a fixed chain of
-repeaters, and its path to ``res3_valid``, across the die to engine 3, meets
-by 120.7 ps at SS in the flow's final timing, and ``div_sync`` by 51.8 ps.
-Sign-off of the same run found 115.0 ps and 49.7 ps. On run t14's layout,
-without the chain, that reset path had been the tightest of the block at
-15.0 ps.
+release run r02, on the layout of t25, the core reset runs along the engine
+row through a fixed chain of repeaters, and its path to ``res3_valid``,
+across the die to engine 3, meets by 82.4 ps at SS in the flow's final
+timing, and ``div_sync`` by 29.7 ps. Sign-off of the same run found 77.4 ps
+and 29.0 ps. On run t14's layout, without the chain, that reset path had
+been the tightest of the block at 15.0 ps.
 
 Resets
 ------
@@ -289,7 +291,7 @@ The block comes up in this order, which the testbench follows.
 
 The four-state reset check on the final netlists passes the first three steps,
 and it fails when ``div_sync`` is left out or one reset is released before its
-clock has run (run t21). Afterwards any reset may be asserted at any time, and
+clock has run (run r02). Afterwards any reset may be asserted at any time, and
 it must be held for at least eight cycles of its own clock. A reset of one
 domain alone keeps the others running (Godwit-HTE interface, section Resets,
 which gives the detail).
@@ -353,8 +355,8 @@ shift as follows, and no other sequence has been verified.
 
 During shift ``qry<e>_ready``, ``res<e>_valid`` and ``cfg_ack`` follow the
 shifted data, so the host and the fabric must ignore them. In shift,
-sign-off found +86.8 ps of setup slack at SS and +9.3 ps of hold at FF (run
-t21). It times only the two modes ``func`` and ``shift``, and the cycles with
+sign-off found +49.5 ps of setup slack at SS and +3.3 ps of hold at FF (run
+r02). It times only the two modes ``func`` and ``shift``, and the cycles with
 ``scan_mode`` at 1 and ``scan_en`` at 0 on the way in and out are not a timed
 mode, so the block offers no timed capture for test patterns.
 
@@ -375,41 +377,41 @@ add.
      - Run
    * - Engine, from its M6 pins to its cells
      - 1%
-     - 0.56%
-     - 0.51%
-     - e07
+     - 0.35%
+     - 0.39%
+     - r02
    * - Top, from its M7 pins to its cells, the SRAM pins and the engine pins
      - 2%
-     - 1.08%
-     - 1.25%
-     - t21
+     - 1.27%
+     - 1.34%
+     - r02
    * - Both, at an engine's cells, at most
      - 3%
-     - 1.64%
-     - 1.76%
-     - e07, t21
+     - 1.62%
+     - 1.73%
+     - r02
 
 Both analyses are static, with ideal supplies at the level's pins and the
-workload's power at TT, and the top counts each engine with the 29.3 mW of
-its own run. The chip's drop from its bumps to the block's M7 pins is not in
-these figures and comes out of the chip's own budget.
+workload's power at TT, and the top counts each engine with the 28.7 mW of
+its own sign-off. The chip's drop from its bumps to the block's M7 pins is
+not in these figures and comes out of the chip's own budget.
 
 Power
 -----
 
-The block takes 294.1 mW at TT in functional operation on the sustained
+The block takes 292.7 mW at TT in functional operation on the sustained
 workload, in which all four engines are offered a query every cycle and 2% of
-them are updates (sign-off of run t21, ``workload`` run of the testbench,
+them are updates (sign-off of run r02, ``workload`` run of the testbench,
 3,478 to 7,031 ns, which is 3,997 core cycles).
 
 =================================================  ==========
 Part                                               Power (mW)
 =================================================  ==========
-Top's own cells (clock tree 7.7, leakage 2.1)      29.5
-Four engines, 29.3 each (run e07)                  117.2
-16 SRAMs, from their Liberty views                 51.3
+Top's own cells (clock tree 7.5, leakage 2.1)      30.0
+Four engines, 28.7 each (engine sign-off)          114.9
+16 SRAMs, from their Liberty views                 51.8
 16 SRAMs, from the specification's figures         96.0
-Total                                              294.1
+Total                                              292.7
 =================================================  ==========
 
 Sign-off counts each SRAM with both its Liberty view and the specification's
@@ -436,7 +438,7 @@ latency (Godwit-HTE specification, section Throughput and memory sizes).
    * - Core cycles for each bucket read, worst engine
      - at most 2.0
      - 2.00
-     - ``workload`` (sign-off of t21)
+     - ``workload`` (sign-off of r02)
    * - Acceptance to the ``clk_mem`` edge that loads AR
      - at most 8 core cycles
      - search 3 or 4, update 6 or 7
@@ -473,21 +475,21 @@ Estimates and what the checks leave out
 - Power and IR drop are estimates. The SRAMs count only with their Liberty
   views and the specification's figures, the activity has no glitches and
   the drop is static.
-- DRC runs on windows that sign-off draws, 40 of 196 for the engine (run
-  e07) and 325 of 1,624 for the top (run t21). Markers in rules that stock
-  blocks break too are not judged (15,717 in 9 rules and 158,397 in 16).
+- DRC runs on windows that sign-off draws, 39 of 195 for the engine and
+  297 of 1,485 for the top (run r02). Markers in rules that stock blocks
+  break too are not judged (15,528 in 9 rules and 175,598 in 16).
 - ASAP7 has no LVS deck. LVS traces the metal and vias of the GDS to the
   cells' pins and extracts no device, and the top's run traces each engine to
-  its pins, which the engine's own run (e07) traces inside.
+  its pins, which the engine's own run (r02) traces inside.
 - The top's sign-off times the engines by their Liberty views. The flat timing
-  of both final netlists with their parasitics (run t21) covers the paths
+  of both final netlists with their parasitics (run r02) covers the paths
   between the levels, in both modes at SS and FF.
 - The kit has one set of RC rules, so the wire parasitics are the same at
   every corner.
 - Equivalence was proved with ``scan_mode`` and ``scan_en`` at 0 and left
   ``scan_out`` out. The chains are checked by a flush through all sixteen on
-  the final netlists (run t21).
-- The top's mutant check caught 30 of 30 and 20 of 20 in run t21. The
+  the final netlists (run r02).
+- The top's mutant check caught 30 of 30 and 20 of 20 in run r02. The
   ``clk_mem`` gate's test enable stuck at 0, which acts only in shift, is
   caught by ``scan_shift`` (Godwit-HTE verification, section Divided clocks
   in scan shift).
@@ -606,15 +608,40 @@ failing on a broken copy of a view.
      - a report of the differences at the ``clk_core`` ports, in
        ``build/handoff/hte_top_flat_comparison.txt``
 
-On the final databases of runs e07 and t21, every check passes. The
-read-back timing meets setup by 2.2 ps in the engine and 23.3 ps in the
-top at the slow corner, and hold by 9.4 ps and 9.6 ps at the fast one.
-Sign-off read 17.2 and 5.7 ps in the engine (run e07), and 23.0 and
-9.3 ps in the top (run t21). The two differ in their parasitics, and in
-how a port budget counts from the clock: sign-off counts from a reference
-register and credits the clock path that it shares with the path's own
-register, while the hand-off SDC counts from a fixed number. At the
-``clk_core`` ports the top's timing models of run t21 agree with flat
-timing of the same netlists within 1 ps for setup and hold, and within
-1.3 ps for clock to output, latest and earliest, once the derate is
+On the final databases of release run r02, on the layouts of t25 and
+e09, the layout checks pass at both levels and the top's timing checks pass
+54 of 54. The engine's timing checks fail one of 51, setup in ``func`` at
+the slow corner, by 10.0 ps at 19 endpoints (44.2 ps in all). The worst
+slacks of the read-back and of sign-off in the same run are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS, read-back
+     - Setup at SS, sign-off
+     - Hold at FF, read-back
+     - Hold at FF, sign-off
+   * - hte_engine
+     - -10.0 ps
+     - +6.5 ps
+     - +6.6 ps
+     - +6.7 ps
+   * - hte_top
+     - +28.3 ps
+     - +20.2 ps
+     - +10.5 ps
+     - +9.4 ps in func, +3.3 ps in shift
+
+The two differ in their parasitics, and in how a port budget counts from
+the clock. Sign-off counts from a reference register of the same tree and
+credits the clock path that it shares with the path's own register. The
+hand-off SDC counts from the mean arrival as a fixed number, so the
+launching register's clock path takes the full derate and no common-path
+credit. This reads the engine's crossbar output ports about 16 ps worse
+than sign-off, as run r01 had found on e07's layout (+2.2 ps against
+sign-off's +17.2 ps), and ``make handoff`` fails on this check alone. At
+the ``clk_core`` ports the top's timing models of run r02 agree with flat
+timing of the same netlists within 1.5 ps for setup and hold, and within
+2.1 ps for clock to output, latest and earliest, once the derate is
 applied.
