@@ -204,9 +204,9 @@ from now on.
 Level               Requirements  Synthesized  Placed, taps and fill
                                                aside
 ==================  ============  ===========  ========================
-Engine              26,000        51,734       59,277 (run e07)
-Top's own cells     14,000        34,430       102,405 (run t14)
-In all              118,000       241,366      339,513
+Engine              26,000        51,734       59,535 (run e09)
+Top's own cells     14,000        34,430       94,908 (run t25)
+In all              118,000       241,366      333,048
 ==================  ============  ===========  ========================
 
 The synthesized counts are those of the flow in run t22, with
@@ -308,32 +308,36 @@ buffers between the kept modules.
 Top layout by kind
 ~~~~~~~~~~~~~~~~~~
 
-The routed top holds three times its synthesized cells. Run t15 counts them
-by the need that placed them, and its record gives the repeaters by bus and
-the hold buffers by endpoint.
+The routed top holds nearly three times its synthesized cells. Release
+run r02 counts them on the layout of t25 by the need that placed them
+(``make count-cells``), with the repeaters by bus and the hold buffers by
+endpoint.
 
 ==========================================  ========
 Kind                                        Cells
 ==========================================  ========
-design cells, with the 20 macros            34,848
-port buffers                                2,730
-repeaters of setup repair                   29,692
-repeaters for wire length                   4,557
-repeaters for slew and load                 2,454
-hold buffers                                27,479
-clock tree                                  645
-placed, taps and fill aside                 102,405
-taps and end caps                           17,464
-fill and decap                              182,427
+design cells, with the 20 macros            35,616
+port buffers                                1,873
+repeaters of setup repair                   30,099
+repeaters for wire length                   4,905
+repeaters for slew and load                 2,416
+repeaters of the reset chain                6
+hold buffers                                19,403
+clock tree                                  590
+placed, taps and fill aside                 94,908
+taps and end caps                           13,974
+fill and decap                              126,200
 ==========================================  ========
 
 Port buffers answer sign-off's rule that no port meets logic without a
 buffer. The repeaters carry the long buses across the die: the links between
 each engine and its channel, the broadcast to all four engines, the crossbar
-links and the AXI registers. Hold buffers sit at the AXI input registers
-(10,050), which take data from ports with no outside delay while their clock
-comes through the whole tree, at the SRAMs' inputs (9,859), at the scan
-inputs of the chains (5,282) and at other endpoints (2,288).
+links and the AXI registers. Hold buffers sit at the SRAMs' inputs (5,948),
+at the scan inputs of the chains (5,629), at the AXI input registers
+(4,634), which take data from ports with no outside delay while their clock
+comes through the whole tree, and at other endpoints (3,192). With the AXI
+registers beside their pins in the SRAM band's free columns, their hold
+buffers are half of t14's 10,050.
 
 
 RTL freeze

@@ -386,14 +386,14 @@ this file.
    * - t25
      - 2026-12-21
      - hte_top
-     - final database after the ECO stage, GDS
-     - +28.2 (flow)
+     - final database after the ECO stage, GDS, sign-off in r02 (PASS)
+     - +28.2 (flow), +20.2 (sign-off)
      - 0
-     - +10.5 (FF, flow), +10.1 (shift, FF, flow)
+     - +10.5 (FF, flow), +10.1 (shift, FF, flow), +3.3 (shift, FF, sign-off)
      - 1,532 tracks, none short
      - 0 (router)
-     - 94,902 without fill and taps
-     - not counted
+     - 94,908 without fill and taps
+     - 12,492 (sign-off, r02)
    * - r01
      - 2026-12-21
      - both
@@ -405,3 +405,14 @@ this file.
      - drc passed at both levels
      - as e07 and t21
      - 9,404 engine, 12,982 top
+   * - r02
+     - 2026-12-21
+     - both
+     - release run: the flow from a clean checkout, record and release sign-off runs (both levels PASS)
+     - +6.5 engine, +20.2 top (sign-off)
+     - 0
+     - +6.7 engine (FF), +9.4 top (FF), +3.3 top (shift, FF) (sign-off)
+     - as e09 and t25 (the same DEFs)
+     - drc passed at both levels
+     - as e09 and t25
+     - 9,374 engine, 12,492 top

@@ -12,139 +12,157 @@ four AXI4 masters and 16 FIFO SRAMs.
 
 ![Routed top](doc/images/hte_top_final.png)
 
-*The top's final layout (run t21): four engines in a row under the
-crossbar band, the top's M7 straps and wires over them, an SRAM group under
-each engine and the AXI registers along the south edge. The placed top,
-without wiring, is in `doc/images/hte_top_placed.png`.*
+*The top's final layout (run t25): four engines in a row under the
+crossbar band, the top's M7 straps and wires over them, and an SRAM group
+under each engine, with its channel's AXI registers in the group's free
+columns above their pins on the south edge. The placed top, without
+wiring, is in `doc/images/hte_top_placed.png`.*
 
 Status
 ------
 
-Release 1.0 is cut with the top's outline open (section Release). The
-figures below come from the release run r01 on commit ed25c3b, unless a
-row of the table names another run and commit: a clean checkout with the
-specification's locked limits beside it, rebuilt by `make signoff`, then the
-sign-off command's record run and release run at each level on those
-layouts (record in `runs/`). The layouts are those of runs e07 and t21,
-whose figures r01 gave again. Later commits change documents, run records
-and the sign-off record (`runs/signoff.csv`, renewed from r01's record
-runs). The RTL is frozen at ab5352f.
+Release 1.1 signs off both levels (section Release). The figures below
+come from the release run r02 on commit 7922843, unless a row of the table
+names another run: a clean checkout with the specification's locked limits
+beside it, rebuilt by `make signoff`, then the sign-off command's record
+run and release run at each level on those layouts (record in `runs/`).
+The layouts are those of runs e09 and t25, which r02 rebuilt byte for
+byte. Later commits change documents and the sign-off record
+(`runs/signoff.csv`, renewed from r02's record runs). The RTL changed
+after its freeze once for the outline, in commit c118a81 (specification,
+section RTL freeze).
 
-- `hte_engine`: SIGNOFF PASS from the sign-off command, in both modes
-  (func and shift) at SS, TT and FF, with its outline goal met. The record
-  run passed 27 checks and the release run (`--release`) 28, the record
-  check among them.
-- `hte_top`: SIGNOFF OPEN from the record run: 28 checks pass, in both
-  modes at SS, TT and FF, and the outline goal is open on the pending list
-  (below). The release run gave SIGNOFF FAIL: 29 checks pass and `goals`
-  fails on the outline goal alone. Only a SIGNOFF PASS is signed off, so
-  the top is not, on that item.
+- `hte_engine`: SIGNOFF PASS in both modes (func and shift) at SS, TT and
+  FF, with its outline goal met. The record run passed 27 checks and the
+  release run (`--release`) 28, the record check among them.
+- `hte_top`: SIGNOFF PASS in both modes at SS, TT and FF, with its outline
+  goal met (141,247 um2 against at most 141,300). The record run passed 29
+  checks and the release run 30, the record check among them. Its
+  margins are under those of run t21, which the outline's plan aimed to keep: setup +20.2 ps at SS
+  against +23.0 ps, and hold +3.3 ps at FF in shift against +9.3 ps (func
+  +9.4 ps).
 - Check counts include `lock`, which is judged where the specification's
-  locked limits stand beside the checkout (as in r01) and is not
+  locked limits stand beside the checkout (as in r02) and is not
   applicable where they are absent. `record` compares figures with
   `runs/signoff.csv` in a release run, and is not applicable in the run
   that writes it.
 - What sign-off leaves out, from its notes: DRC runs on a sample of
-  windows (40 of 196 for the engine, 325 of 1,624 for the top); ASAP7 has
-  no LVS deck, so LVS traces metal and vias to the cells' pins; the top is
-  timed with the engines' Liberty views, which the project's own flat
-  timing covers (below); the SRAMs' timing views are typical only, so
-  paths through them are estimates; the engine's comparison of its
-  netlist with the RTL rests 170 of 41,434 compare points on 20,000
-  random cycles rather than a proof.
-- Own checks on the final netlists of both levels pass (r01): flat timing
-  across the levels in both modes at SS and FF, skew, insertion delay and
-  crossing skew (`make check-flat`), scan shift through all 16 chains, the
-  four-state reset check and the SLVT share (`make check-final`), and the
-  floorplan check.
-- Open (`signoff/pending`): the top's outline goal (159,475 um2 against
-  141,300) and its utilization (41.5% at the start of placement against
-  52%). Five floorplans tried to shrink the top (runs t16 to t20). The
-  four at the goal's outline missed on global routing or on timing after
-  it, because the crossbar's east-west wires across the engine row need
-  its 34.83 um band. Without the AXI band the top routed at 150,122 um2
-  (t20) but missed setup by 41.8 ps at sign-off on the write
-  acknowledgements, so the final top keeps the bands of t14 (Floorplan,
-  section Utilization).
-- Weaknesses: the write acknowledgements have no register between the
-  crossbar and the engines, so their timing moves with the placement (they
-  missed in t20). The AXI input registers keep 10,457 hold buffers, which
-  the ports' 0 ns minimum delay against the clock's late arrival needs.
-  Flat hold at FF is +9.4 ps and the sign-off's +9.3 ps. The engine's
-  mutant check leaves three mutants uncaught (28 of 30 and 19 of 20, the
-  counts of runs e06 and e07 too, above the bars), and no test has been
-  written for them. By reasoning from the RTL (verification plan, section
-  Coverage and mutants), one is equivalent under the two-beat link rule,
-  one can be caught only by a test of the engine alone, and one, an
-  acknowledgement of entry e + 1 counted for e, needs a test that has not
-  been written.
+  windows (39 of 195 for the engine, 297 of 1,485 for the top); ASAP7
+  has no LVS deck, so LVS traces metal and vias to the cells' pins; the top is timed with the engines' Liberty
+  views, which the project's own flat timing covers (below); the SRAMs'
+  timing views are typical only, so paths through them are estimates; the
+  engine's comparison of its netlist with the RTL rests 170 of 41,434
+  compare points on 20,000 random cycles rather than a proof.
+- Own checks on the final netlists of both levels (r02): flat timing
+  across the levels in both modes at SS and FF, skew, insertion delay and crossing skew (`make
+  check-flat`), scan shift through all 16 chains, the four-state reset
+  check and the SLVT share (`make check-final`) pass. The floorplan check
+  passes at the engine and fails at the top on its utilization alone
+  (below).
+- Open (`signoff/pending`), three project rows that no sign-off check
+  reads:
+  - the top's utilization, 52.33% at the start of placement against 52%.
+    At the outline goal of 141,300 um2, which the top meets at
+    141,247 um2, the top's cells and SRAMs with their taps cannot come to
+    52%, which would need about 141,750 um2. The outline goal binds, and
+    the floorplan check fails on this item alone (Floorplan, section
+    Utilization);
+  - the top's margins, under t21's as above, because the flow reads the
+    worst crossbar link and the worst AXI input's hold in shift better
+    than sign-off does;
+  - the engine's hand-off timing read-back (Weaknesses).
+- How the outline was reached: the crossbar's broadcast has a bus register
+  on each side of the engine row, so it crosses the busiest cut once; the
+  engine is 1.16 times as tall as wide at the same area; the AXI band is
+  gone, with the AXI pins and registers in the SRAM band's free columns;
+  the crossbar's acknowledgement and bus registers are placed by script at
+  the middle of the row; and an ECO stage on the routed database closes
+  the last picoseconds (runs e09, t22 to t25; Floorplan, section
+  Utilization).
+- Weaknesses:
+  - The top's global route ends 1,532 tracks over (none short), three
+    times t21's 533, in the two columns of the bus registers; the router
+    closes it with no violation.
+  - The engine's setup margin at sign-off is 6.5 ps, where e07 had
+    17.2 ps: the taller engine's crossbar output ports launch later against
+    the mean clock arrival.
+  - The engine's mutant check leaves three mutants uncaught by the top's
+    testbench (28 of 30 and 19 of 20 at the release bars). A bench of the
+    engine alone catches two of them, and the third is equivalent under the
+    two-beat link rule by reasoning, not by a proof (verification plan,
+    section Coverage and mutants). That bench counts only outside release
+    runs, where the engine's check catches 29 of 30 and 20 of 20.
+  - No test shifts the scan chains in the middle of a broadcast.
+  - The engine's hand-off views time at -10.0 ps setup at SS in `make
+    handoff` (19 crossbar output ports), because the hand-off constraints
+    give the port budgets from the mean clock arrival as a number and
+    lose sign-off's common-path credit; sign-off reads +6.5 ps. The top's
+    hand-off views pass, so `make handoff` fails on this check alone.
+  - The clock skew of `clk_core` is 90.8 ps and its crossing skew with
+    `clk_mem` 77.8 ps, against 100 and 80 ps (flat timing at SS).
 - The specification's per-unit cell tables are rebuilt by `make
-  cell-tables`, which gave them figure for figure on r01's checkout (run
-  t15 made them).
+  cell-tables`, which gave them figure for figure on r02's checkout.
 - Hand-off views: `make handoff` builds and reads back every view of both
-  levels from the final databases, and passed on r01's (the top's timing
-  models agree with flat timing within 1.3 ps at its `clk_core` ports).
+  levels from the final databases. On r02's the top's passed every check,
+  with its timing models within 2.1 ps of flat timing at its `clk_core`
+  ports, and the engine's failed its setup read-back at SS (Weaknesses).
 
 Targets and results
 -------------------
 
-Figures of sign-off and of the own checks come from release run r01 on
-commit ed25c3b unless the Run column names another; e07 and t21 name the
-layouts that r01 rebuilt.
+Figures of sign-off and of the own checks come from release run r02 on
+commit 7922843 unless the Run column names another; e09 and t25 name the
+layouts that r02 rebuilt.
 
 | Target | Bound | Measured | Run (commit) |
 |---|---|---|---|
-| Clock at SS, engine | 888.9 ps, setup and hold | setup +17.2 ps at SS, hold +5.7 ps at FF (sign-off) | r01 (ed25c3b), layout e07 |
-| Clock at SS, top | 888.9 ps, setup and hold | setup +23.0 ps at SS, hold +9.3 ps at FF; shift +86.8 ps and +9.3 ps (sign-off) | r01 (ed25c3b), layout t21 |
-| Flat timing across the levels | setup and hold in func and shift, SS and FF | setup +23.2 ps at SS, hold +9.4 ps at FF; shift +85.5 ps and +9.4 ps | r01 (ed25c3b), `check-flat` |
-| Throughput | `read_interval_cycles` at most 2.0 | 2.00 | r01 (ed25c3b), bench `workload` in sign-off |
-| Key to AR latency | at most 8 core cycles | search 3 or 4, update 6 or 7 | r01 (ed25c3b), bench `latency` in sign-off |
-| Port budgets, uncertainty, drivers, loads | the specification's | met; `sdc` passes at both levels; the flow and sign-off read the same budgets | r01 (ed25c3b) |
-| Skew in each domain | 100 ps | engine 14.1 ps (sign-off); top `clk_core` 70.2 ps, `clk_mem` 25.4 ps, `clk_cfg` 0.9 ps, `clk_scan` 63.9 ps (SS) | r01 (ed25c3b) |
-| Insertion delay | 600 ps, 700 ps divided | engine 176 ps (sign-off, mean); top `clk_core` 511 ps, `clk_mem` 506 ps, `clk_cfg` 497 ps (SS) | r01 (ed25c3b) |
-| clk_core against a divided clock at crossing pairs | 80 ps | `clk_mem` 54.1 ps over 51,612 pairs, `clk_cfg` 17.8 ps (SS) | r01 (ed25c3b) |
-| SLVT share | at most 25% | 0% at both levels (final) | r01 (ed25c3b) |
-| Outline | engine at most 17,250 um2, top at most 141,300 um2 | engine 17,204.5 um2 (met); top 159,475 um2, pending | r01 (ed25c3b) |
-| Utilization | 52% | engine 51.9% at placement, 56.9% routed; top 41.5% at placement, pending | r01 (ed25c3b); routed engine e07 (ea59aa1) |
-| Channels between engines | at most 12 um | 10.73 to 10.87 um | r01 (ed25c3b) |
-| Routing layers | engine M6 with a third of M6 left, top M7 | engine bands 34.2% of M6; top to M7 | r01 (ed25c3b), floorplan check; bands e01 |
-| Static IR drop | 1% engine, 2% top | engine 0.56%; top 1.08% VDD, 1.25% VSS, with each engine at its own run's 29.3 mW | r01 (ed25c3b) |
-| DRC, LVS | clean | clean at both levels: DRC with 0 judged markers on the windows that sign-off draws (engine 40 of 196, top 325 of 1,624); LVS traced to the cells' pins | r01 (ed25c3b) |
-| Mutants | 26 of 30, 14 of 20 control | engine 28 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | r01 (ed25c3b) |
-| Coverage | 90% lines and branches | engine 100% and 100%; top 99.8% and 99.7% | r01 (ed25c3b) |
-| Cells | planned in the specification's size section (the requirements' 26,000 an engine, 14,000 top and 118,000 in all gave way to it) | 51,734 an engine and 34,165 top synthesized; 59,277 an engine and 97,950 top placed; by unit in `make cell-tables`, by kind in run t15 | r01 (ed25c3b); t15 (afd649c's layout); placed counts e07, t21 (51d491a) |
+| Clock at SS, engine | 888.9 ps, setup and hold | setup +6.5 ps at SS, hold +6.7 ps at FF (sign-off) | r02 (7922843), layout e09 |
+| Clock at SS, top | 888.9 ps, setup and hold; margins at least t21's +23.0 and +9.3 ps | setup +20.2 ps at SS, hold +9.4 ps at FF; shift +49.5 ps and +3.3 ps (sign-off); under t21's margins | r02 (7922843), layout t25 |
+| Flat timing across the levels | setup and hold in func and shift, SS and FF | setup +29.1 ps at SS, hold +6.6 ps at FF; shift +48.6 ps and +6.6 ps | r02 (7922843), `check-flat` |
+| Throughput | `read_interval_cycles` at most 2.0 | 2.00 | r02 (7922843), bench `workload` in sign-off |
+| Key to AR latency | at most 8 core cycles | search 3 or 4, update 6 or 7 | r02 (7922843), bench `latency` in sign-off |
+| Port budgets, uncertainty, drivers, loads | the specification's | met; `sdc` passes at both levels; the flow and sign-off read the same budgets | r02 (7922843) |
+| Skew in each domain | 100 ps | engine 12.3 ps (sign-off); top `clk_core` 90.8 ps, `clk_mem` 42.7 ps, `clk_cfg` 2.9 ps, `clk_scan` 90.8 ps (SS) | r02 (7922843) |
+| Insertion delay | 600 ps, 700 ps divided | engine 181 ps (sign-off, mean); top `clk_core` 518 ps, `clk_mem` 518 ps, `clk_cfg` 480 ps (SS) | r02 (7922843) |
+| clk_core against a divided clock at crossing pairs | 80 ps | `clk_mem` 77.8 ps over 51,508 pairs, `clk_cfg` 14.3 ps (SS) | r02 (7922843) |
+| SLVT share | at most 25% | 0% at both levels (final) | r02 (7922843) |
+| Outline | engine at most 17,250 um2, top at most 141,300 um2 | engine 17,210.4 um2 (121.878 x 141.210 um); top 141,247 um2 (540.432 x 261.360 um); both met | r02 (7922843) |
+| Utilization | 52% | engine 51.9% at placement, 56.7% routed; top 52.33% at placement, pending | r02 (7922843) |
+| Channels between engines | at most 12 um | 10.75 to 10.89 um | r02 (7922843) |
+| Routing layers | engine M6 with a third of M6 left, top M7 | engine bands 33.9% of M6 (16 bands); top to M7 | r02 (7922843), floorplan check |
+| Static IR drop | 1% engine, 2% top | engine 0.39%; top 1.27% VDD, 1.34% VSS, with each engine at its own run's 28.7 mW | r02 (7922843) |
+| DRC, LVS | clean | clean at both levels: DRC with 0 judged markers on the windows that sign-off draws (39 of 195 for the engine, 297 of 1,485 for the top); LVS traced to the cells' pins | r02 (7922843) |
+| Mutants | 26 of 30, 14 of 20 control | engine 28 of 30 and 19 of 20 at the release bars (29 and 20 with the engine-alone bench); top 30 of 30 and 20 of 20 | r02 (7922843) |
+| Coverage | 90% lines and branches | engine 100% and 100%; top 99.8% and 99.7% | r02 (7922843) |
+| Cells | planned in the specification's size section (the requirements' 26,000 an engine, 14,000 top and 118,000 in all gave way to it) | 51,734 an engine and 34,430 top synthesized; 59,535 an engine and 94,908 top placed; by unit in `make cell-tables`, by kind in run t25 | r02 (7922843) |
 
 Release
 -------
 
-Release 1.0 is commit f5b42a5, tagged `v1.0`. Its design inputs are
-those of commit ed25c3b, on which release run r01 was made (record
-`runs/r01-release-1.0.rst`); the release commit adds this section, the
-run's record and the renewed `runs/signoff.csv`, and the commit after it
-only the CI result below. Each level's release
-verdict, as the sign-off command printed it:
+Release 1.1 is the commit tagged `v1.1`. Its design inputs are those
+of commit 7922843, on which release run r02 was made (record
+`runs/r02-release-1.1.rst`); the commits after it add documents, the run's
+record and the renewed `runs/signoff.csv`. Each level's release verdict, as
+the sign-off command printed it:
 
     SIGNOFF PASS hte_engine: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    SIGNOFF FAIL hte_top (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS hte_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-- Signed off: `hte_engine`, by SIGNOFF PASS at the release bars (28
-  checks). Of the top's checks, these 29 pass at the release bars: lock,
-  size, structure, placement, design, crossings, grid, bench, rtl, equiv,
-  parasitics, electrical, slack, corners, coverage, macros, gatesim,
-  power, routing, lvs, ir, mutants, clocks, exceptions, constrained, sdc,
-  drc, levels and record. The check `goals` fails on the outline goal
-  (`die_area_um2`, 159,475 um2 against at most 141,300); its other goal,
-  the read interval, passes. No other release bar failed.
-- Open, and not signed off: the top's outline goal, 159,475 um2 against
-  at most 141,300 um2, and its utilization, 41.5% at the start of
-  placement against 52%. The best routed attempt was t20, at 150,122 um2
-  without the AXI band, which missed setup by 41.8 ps at sign-off on the
-  write acknowledgements. The cause is written down: the crossbar's
-  east-west wires across the engine row need its 34.83 um band, which the
-  goal's outline leaves no room for beside the engine row, the SRAMs and
-  the AXI band (Floorplan, section Utilization). The top is not signed off
-  on these items. A later change of the crossbar's links is meant to reach
-  the outline; it is not part of 1.0.
+- Signed off: both levels, by SIGNOFF PASS at the release bars,
+  `hte_engine` with 28 checks and `hte_top` with 30: lock, size,
+  structure, placement, design, crossings, grid, bench, rtl, equiv,
+  parasitics, electrical, slack, corners, coverage, macros, gatesim, power,
+  routing, lvs, ir, mutants, clocks, exceptions, constrained, sdc, drc,
+  levels, goals (the outline, 141,247 um2 against at most 141,300, and the
+  read interval) and record.
+- Open, the three project rows of the pending list, which the sign-off
+  command does not judge (Status): the top's utilization, 52.33% at the
+  start of placement against 52%, which the outline goal leaves no room
+  for and on which the project's floorplan check fails; the top's margins,
+  setup +20.2 ps and shift hold +3.3 ps against t21's +23.0 and +9.3 ps;
+  and the engine's hand-off timing read-back, -10.0 ps at SS.
+- Release 1.0 (commit f5b42a5, tag `v1.0`) stays buildable from its tag,
+  with its outline of 159,475 um2.
 - Rebuild: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
   builds both levels to GDS, writes each level's figures to
   `runs/signoff.csv` and runs the own checks; then `signoff run
