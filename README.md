@@ -139,7 +139,7 @@ layouts that r02 rebuilt.
 Release
 -------
 
-Release 1.1 is the commit tagged `v1.1`. Its design inputs are those
+Release 1.1 is commit f7206af, tagged `v1.1`. Its design inputs are those
 of commit 7922843, on which release run r02 was made (record
 `runs/r02-release-1.1.rst`); the commits after it add documents, the run's
 record and the renewed `runs/signoff.csv`. Each level's release verdict, as
@@ -191,8 +191,8 @@ the team's synthesis, layout, simulation and equivalence tools, which
 `scripts/ci.sh` runs its independent steps side by side: both levels'
 function checks, the small checks in a row, and the engine's flow
 followed by its early run beside the top's synthesis and early run. Its
-last run here (commit f5b42a5, release 1.0, a clean clone, empty HOME)
-passed its 13 steps in 9 minutes on 15 cores, with nothing beside it.
+last run here (commit f7206af, release 1.1, a clean clone, empty HOME)
+passed its 13 steps in 10 minutes on 15 cores, with nothing beside it.
 
 Other targets:
 
