@@ -16,14 +16,31 @@ source $here/setup.tcl
 # modes and repairs the ends that are closer than these margins, so that
 # the top keeps at least t21's margins at sign-off. Timed in the functional
 # mode alone, it left an AXI input 1.2 ps short of hold in shift (run t25).
-set corners {slow fast}
+# The typical corner is timed too. The port budgets count from the register
+# nearest the mean clock arrival over every corner, and sign-off finds it
+# over SS, TT and FF: without TT the stage chose another register in shift
+# and saw an AXI input's hold there 6.8 ps better than sign-off (run t25,
+# +10.1 ps against +3.3 ps).
+set corners {slow typical fast}
 set shift_constraints constraints/hte_top_shift.sdc
-set shift_corners {shift_slow shift_fast}
+set shift_corners {shift_slow shift_typical shift_fast}
 set clock_layer_low M4
 set extraction_rules $platform/rcx_patterns.rules
-set eco_setup_margin 30
-set eco_hold_margin 10
-set eco_setup_target 25
+# Sign-off's extraction of t25's routed top read the worst crossbar link
+# 8 ps slower than the stage did (+20.2 ps against +28.2 ps), so the stage
+# aims that much further than t21's +23.0 ps. Hold is repaired to 12 ps,
+# since sign-off read a broadcast input of the bus register 2 ps worse than
+# the stage's 11 ps (run t28).
+set eco_setup_margin 40
+set eco_hold_margin 12
+set eco_setup_target 33
+# Sign-off read the hold of the AXI inputs in shift about 7 ps worse than
+# this stage, with the same reference register (run t26), and, once those
+# were repaired, a query input 1.5 ps worse (run t27). The stage therefore
+# times every input that shifts as arriving this much earlier than its
+# budget.
+set eco_shift_inputs {qry* res* axi* cfg_* scan_in*}
+set eco_shift_input_hold 10
 set eco_passes 3
 set eco_route_calls 3
 set fill_cells {}
@@ -49,6 +66,9 @@ proc read_extracted {name} {
   read_sdc -mode shift $::shift_constraints
   set_propagated_clock [all_clocks]
   unset_input_delay -clock clk_core [get_ports div_sync]
+  set scan [at_mean_arrival clk_scan]
+  set_input_delay {*}$scan -min [expr {-$::eco_shift_input_hold}] \
+    [get_ports $::eco_shift_inputs -filter "direction == input"]
   set_mode func
 }
 
