@@ -146,9 +146,9 @@ source $here/power.tcl
 # AXI pins in the free columns
 # Each channel's AXI pins stand on the south edge only where no SRAM of its
 # group does, so that the wire from a pin to its register in the SRAM band's
-# free columns runs straight north. They take every track of both layers
-# there, but those under a supply strap, and go in name order, so that each
-# bus stays together.
+# free columns runs straight north. They are spread in name order over the
+# tracks of both layers there that no supply strap covers, so that each bus
+# stays together.
 proc strap_spans {layer_name} {
   set spans {}
   foreach net [[ord::get_db_block] getNets] {
