@@ -416,3 +416,47 @@ this file.
      - drc passed at both levels
      - as e09 and t25
      - 9,374 engine, 12,492 top
+   * - t26
+     - 2026-12-21
+     - hte_top
+     - ECO stage again on t25's routed database, sign-off's slack check
+     - +33.0 (flow), +29.2 (sign-off)
+     - 0
+     - +10.5 (FF, flow), +3.3 (shift, FF, sign-off)
+     - as t25
+     - 0 (router)
+     - not counted
+     - not counted
+   * - t27
+     - 2026-12-21
+     - hte_top
+     - ECO stage again, sign-off's slack check
+     - +39.4 (flow), +33.0 (sign-off)
+     - 0
+     - +10.0 (shift, FF, flow), +8.5 (shift, FF, sign-off)
+     - as t25
+     - 0 (router)
+     - not counted
+     - not counted
+   * - t28
+     - 2026-12-21
+     - hte_top
+     - ECO stage again, sign-off's slack check
+     - +29.3 (flow), +26.9 (sign-off)
+     - 0
+     - +11.0 (shift, FF, flow), +9.1 (FF, sign-off)
+     - as t25
+     - 0 (router)
+     - not counted
+     - not counted
+   * - t29
+     - 2026-12-21
+     - hte_top
+     - ECO stage again, sign-off's slack check
+     - +25.6 (flow), +23.4 (sign-off)
+     - 0
+     - +12.0 (shift, FF, flow), +11.9 (FF, sign-off)
+     - as t25
+     - 0 (router)
+     - not counted
+     - not counted

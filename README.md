@@ -28,7 +28,9 @@ beside it, rebuilt by `make signoff`, then the sign-off command's record
 run and release run at each level on those layouts (record in `runs/`).
 The layouts are those of runs e09 and t25, which r02 rebuilt byte for
 byte. Later commits change documents and the sign-off record
-(`runs/signoff.csv`, renewed from r02's record runs). The RTL changed
+(`runs/signoff.csv`, renewed from r02's record runs), and after the
+release the ECO stage's settings (runs t26 to t29), whose layouts are not
+released. The RTL changed
 after its freeze once for the outline, in commit c118a81 (specification,
 section RTL freeze).
 
@@ -68,8 +70,11 @@ section RTL freeze).
     the floorplan check fails on this item alone (Floorplan, section
     Utilization);
   - the top's margins, under t21's as above, because the flow reads the
-    worst crossbar link and the worst AXI input's hold in shift better
-    than sign-off does;
+    worst crossbar link and the worst inputs' hold better than sign-off
+    does. After the release, the ECO stage aims further (runs t26 to t29),
+    and on t29's layout sign-off's slack check reads setup +23.4 ps and
+    hold +11.9 ps, t21's margins. That layout had no other sign-off check
+    and is not released;
   - the engine's hand-off timing read-back (Weaknesses).
 - How the outline was reached: the crossbar's broadcast has a bus register
   on each side of the engine row, so it crosses the busiest cut once; the
