@@ -37,5 +37,5 @@ The second pass took setup from 10.3 ps to 5.2 ps on extracted wires
 before the third closed it, so repairs that aim further on estimated wires
 do not converge monotonically on the routed top.
 
-t26 is not part of release 1.1, which is t25's layout. Its flow change
-stands in the ECO stage's settings of the commit that records it.
+t26 is not part of release 1.1, which is t25's layout. Its flow changes
+stand in the ECO stage's settings after the release, with those of t27 to t29.
