@@ -100,8 +100,9 @@ report_long_paths $results/eco_routed_long_paths.rpt
 # left is followed by another, which goes on from its wires. Hold is mostly
 # repaired before routing, with a larger margin, and here only at the ends
 # that miss this margin. Left to keep slack in hand at the others too, the
-# repair added 5,347 buffers on t23's layout and 4,544 on t25's, for one end
-# under the margin, and the router could not close around them. The routed
+# repair added 5,347 buffers for 152 ends under the margin on t23's layout
+# and 4,544 for one end on t25's, and the router could not close around
+# them. The routed
 # wires of a repaired net differ from the repair's estimate, so a pass that
 # leaves an end under the target on extracted wires is followed by another.
 for {set pass 1} {$pass <= $eco_passes} {incr pass} {
