@@ -156,6 +156,13 @@ beats. The channel answers every write, in order, with a one-cycle
 a write flushed by a memory reset. Writes issued before a core reset get no
 answer.
 
+The channel collects the two beats in a buffer on ``clk_core`` and moves the
+whole bucket at a ``clk_mem`` edge into the AW and W registers. Each of the
+three banks (low half with the index, high half, AW and W) loads whole, so
+each is clocked through a clock gate enabled by its load condition rather
+than holding its value through a multiplexer on every bit. The gates pass
+the clock in scan shift, like the dividers.
+
 Crossbar links
 ~~~~~~~~~~~~~~
 

@@ -288,22 +288,90 @@ the SRAMs' wrappers, the read error bits and the response registers.
 Unit                  Registers  Inverters   Enable        Other   Cells   Area (um2)
                                              multiplexers  logic
 ====================  =========  ==========  ============  ======  ======  ==========
-channels, AXI read    2,440      2,400       267           1,625   6,732   1,028
-channels, AXI write   4,448      4,388       4,307         977     14,120  2,104
-channels, FIFO logic  3,944      1,641       878           3,171   9,634   1,726
-crossbar              699        126         72            2,297   3,194   486
-register port         394        391         106           141     1,032   160
-clocks and resets     38         38          3             22      101     17
-top level             4          4           0             72      80      7
-all, units apart      11,967     8,988       5,633         8,305   34,893  5,529
-all, flow (flat)      11,967     8,216       4,963         9,284   34,430  5,447
+channels, AXI read    2,440      2,412       283           1,689   6,824   1,037
+channels, AXI write   4,448      4,368       13            920     9,749   1,590
+channels, FIFO logic  3,944      1,079       318           5,178   10,519  1,772
+crossbar              699        131         72            2,288   3,190   486
+register port         394        396         109           112     1,011   157
+clocks and resets     38         38          3             21      100     17
+top level             4          4           0             74      82      7
+all, units apart      11,967     8,428       798           10,282  31,475  5,067
+all, flow (flat)      11,967     8,152       660           9,288   30,067  4,944
 ====================  =========  ==========  ============  ======  ======  ==========
 
 .. cell-table hte_top end
 
-The clocks' other logic includes the four clock gates. The top level holds
-the phase registers (``column_phase`` and ``mem_phase_delayed``) and the
-buffers between the kept modules.
+The clocks' other logic includes the four clock gates of the clock switch
+and the dividers, and each channel's AXI write side holds three more, which
+the next section plans. The top level holds the phase registers
+(``column_phase`` and ``mem_phase_delayed``) and the buffers between the
+kept modules.
+
+Area recovery in the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 failed the top's floorplan check on utilization alone: 52.33%
+at the start of placement against 52% (run t25). At the outline goal the
+core outside the engines is 68,961 um2, so 52% allows 35,860 um2 of cells,
+SRAMs, taps and end caps, and the top held 36,087 um2, 227 um2 too much.
+We aim at 51.8% (35,722 um2) to leave room for changes late in the layout,
+so the top's own logic must lose at least 365 um2. The outline, the taps,
+the engines and the SRAMs stay as they are.
+
+The largest item in the table above is the AXI write side, and most of its
+cells are enable multiplexers. Each channel holds three register banks
+that only ever load whole:
+
+=====================  =========  =================  ===================
+Bank                   Registers  Loads on           Clock
+=====================  =========  =================  ===================
+low half and index     280        first write beat   ``clk_core``
+high half              256        second write beat  ``clk_core``
+AW and W registers     538        a move to AXI      ``clk_mem``
+=====================  =========  =================  ===================
+
+Every bit of these banks has its own multiplexer (an AO32x1, 0.117 um2)
+that feeds the register's value back while the bank holds. One clock gate
+for each bank (ICGx1, 0.262 um2) does the same work for all of its bits.
+The plan, from the per-unit table of release 1.1 and the cells' areas:
+
+=====================  ============  ================  ===================
+Change, four channels  Multiplexers  Clock gates       Area removed (um2)
+                       removed       added
+=====================  ============  ================  ===================
+low half and index     1,120         4                 129.6
+high half              1,024         4                 118.4
+AW and W registers     2,152         4                 250.0
+all                    4,296         12                498.0
+=====================  ============  ================  ===================
+
+That is 0.72% of the core outside the engines, which brings the top to
+about 51.6%. The measured result is close to the plan. The flat synthesis
+lost 4,363 cells and 503 um2, and the floorplan check reads 51.61% at the
+start of placement (run t30).
+
+Other candidates were weighed and left:
+
+- The AW and W registers hold the same bucket as the collect buffer. Without
+  one of the two copies the buffer could not take the next bucket until
+  AXI accepts the W beat, which halves the write rate under back-pressure.
+- The polarity inverters at register outputs (8,152 in the top) would go if
+  synthesis could keep a register's complement, but the equivalence check
+  and sign-off's register checks pair registers by their polarity.
+- The FIFO logic's enable multiplexers belong to the 256 read error bits of
+  each channel, which load one at a time by address. A clock gate for each
+  bit costs more than the multiplexer it replaces.
+
+The gates take their test enable from the clock switch, like the dividers,
+so in shift every register of the banks is clocked from ``clk_scan`` and
+stays on its scan chain. The enable of the AW and W gate is the move
+condition, which comes from ``clk_core`` state and the ``clk_mem`` valid
+registers, the same logic that drove the 2,152 multiplexers before. It is
+timed at the gate's ``clk_mem`` edge as a single-cycle path. The gated banks
+sit in the SRAM band's free columns beside their channel, and the clock
+tree balances each gate's branch with the rest of its clock (one tree, no
+skew target). The bank registers exchange data across ``clk_core`` and
+``clk_mem`` as before, now with one gate on each side.
 
 Top layout by kind
 ~~~~~~~~~~~~~~~~~~
@@ -360,3 +428,12 @@ Utilization). The crossbar now has a bus register on each side of the row,
 which gives the engines the same beats in the same cycles and leaves the
 engine's RTL and ports as they were (Microarchitecture, section Crossbar
 links).
+
+The third change is for the top's utilization. Release 1.1's floorplan
+check failed on it alone, at 52.33% against 52% (run t25), and no layout
+change could recover the 227 um2 inside the outline goal. Each channel's
+AXI write side now loads its three register banks through clock gates in
+place of an enable multiplexer on every bit (section Area recovery in the
+top). The banks load the same values in the same cycles, the equivalence
+check proves the synthesized top equal to the RTL, and the top's testbench
+passes unchanged.

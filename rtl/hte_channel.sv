@@ -15,6 +15,7 @@ module hte_channel
   input  logic                    core_reset_mem,
   input  logic                    mem_reset_core,
   input  logic                    mem_phase,
+  input  logic                    test_enable,
 
   // configuration, bits 5:0 of base are 0
   /* verilator lint_off UNUSEDSIGNAL */
@@ -264,6 +265,7 @@ module hte_channel
     .core_reset_mem (core_reset_mem),
     .mem_reset_core (mem_reset_core),
     .first_half     (first_half),
+    .test_enable    (test_enable),
     .base_bucket    (base_bucket),
     .wr_valid       (wr_valid),
     .wr_first       (wr_first),

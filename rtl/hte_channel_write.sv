@@ -14,6 +14,7 @@ module hte_channel_write
   input  logic                    core_reset_mem,
   input  logic                    mem_reset_core,
   input  logic                    first_half,
+  input  logic                    test_enable,
 
   // bucket address of index 0
   input  logic [ADDR_BITS-7:0]    base_bucket,
@@ -62,6 +63,11 @@ module hte_channel_write
   logic [COUNT_BITS-1:0] owed;
   logic [COUNT_BITS-1:0] owed_next;
 
+  // gated clocks of the register banks
+  logic                  low_clk;
+  logic                  high_clk;
+  logic                  word_clk;
+
   // clk_mem side
   logic                  accept;
   logic                  b_valid;
@@ -81,14 +87,30 @@ module hte_channel_write
   assign take_now = take && !first_half;
 
   // collect buffer
-  always_ff @(posedge clk) begin
-    if (first_beat) begin
-      low_half <= wr_data;
-      index    <= wr_index;
-    end
-    if (second_beat) begin
-      high_half <= wr_data;
-    end
+  // Each bank loads whole beats only, so a clock gate on the bank takes the
+  // place of an enable multiplexer on every bit. In shift the gates pass the
+  // clock through their test enable, like the dividers.
+  hte_clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (first_beat),
+    .test_enable (test_enable),
+    .gated_clk   (low_clk)
+  );
+
+  hte_clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (second_beat),
+    .test_enable (test_enable),
+    .gated_clk   (high_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_half <= wr_data;
+    index    <= wr_index;
+  end
+
+  always_ff @(posedge high_clk) begin
+    high_half <= wr_data;
   end
 
   assign partial_next = first_beat || (partial && !second_beat);
@@ -131,11 +153,16 @@ module hte_channel_write
   end
 
   // AW and W registers
-  always_ff @(posedge clk_mem) begin
-    if (take) begin
-      w_data    <= {high_half, low_half};
-      aw_bucket <= base_bucket + (ADDR_BITS-6)'(index);
-    end
+  hte_clock_gate u_word_gate (
+    .clk         (clk_mem),
+    .enable      (take),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    w_data    <= {high_half, low_half};
+    aw_bucket <= base_bucket + (ADDR_BITS-6)'(index);
   end
 
   assign accept = bvalid;

@@ -33,7 +33,10 @@ module hte_clocks (
 
   // divider phase in core cycles
   output logic mem_phase,
-  output logic cfg_phase
+  output logic cfg_phase,
+
+  // test enable of the clock gates
+  output logic clock_bypass
 );
 
   logic [1:0] phase;
@@ -165,5 +168,6 @@ module hte_clocks (
   assign mem_reset_core = ~mem_reset_core_n;
   assign core_reset_cfg = ~core_reset_cfg_n;
   assign mem_reset_cfg = ~mem_reset_cfg_n;
+  assign clock_bypass = bypass;
 
 endmodule

@@ -137,6 +137,7 @@ module hte_top
   logic                                   core_reset_cfg;
   logic                                   mem_reset_cfg;
   logic                                   mem_phase;
+  logic                                   clock_bypass;
   logic                                   cfg_phase;
   logic                                   mem_phase_delayed;
   logic [ENGINES-1:0]                     column_phase;
@@ -227,7 +228,8 @@ module hte_top
     .core_reset_cfg (core_reset_cfg),
     .mem_reset_cfg  (mem_reset_cfg),
     .mem_phase      (mem_phase),
-    .cfg_phase      (cfg_phase)
+    .cfg_phase      (cfg_phase),
+    .clock_bypass   (clock_bypass)
   );
 
   // divider phase for each engine and its channel
@@ -629,6 +631,7 @@ module hte_top
     .core_reset_mem  (core_reset_mem),
     .mem_reset_core  (mem_reset_core),
     .mem_phase       (column_phase[0]),
+    .test_enable     (clock_bypass),
     .base            (base),
     .rd_valid        (rd_valid[0]),
     .rd_context      (rd_context[0]),
@@ -675,6 +678,7 @@ module hte_top
     .core_reset_mem  (core_reset_mem),
     .mem_reset_core  (mem_reset_core),
     .mem_phase       (column_phase[1]),
+    .test_enable     (clock_bypass),
     .base            (base),
     .rd_valid        (rd_valid[1]),
     .rd_context      (rd_context[1]),
@@ -721,6 +725,7 @@ module hte_top
     .core_reset_mem  (core_reset_mem),
     .mem_reset_core  (mem_reset_core),
     .mem_phase       (column_phase[2]),
+    .test_enable     (clock_bypass),
     .base            (base),
     .rd_valid        (rd_valid[2]),
     .rd_context      (rd_context[2]),
@@ -767,6 +772,7 @@ module hte_top
     .core_reset_mem  (core_reset_mem),
     .mem_reset_core  (mem_reset_core),
     .mem_phase       (column_phase[3]),
+    .test_enable     (clock_bypass),
     .base            (base),
     .rd_valid        (rd_valid[3]),
     .rd_context      (rd_context[3]),

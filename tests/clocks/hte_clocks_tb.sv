@@ -28,6 +28,7 @@ module hte_clocks_tb;
   logic mem_reset_cfg;
   logic mem_phase;
   logic cfg_phase;
+  logic clock_bypass;
 
   hte_clocks dut (
     .clk_core       (clk_core),
@@ -48,7 +49,8 @@ module hte_clocks_tb;
     .core_reset_cfg (core_reset_cfg),
     .mem_reset_cfg  (mem_reset_cfg),
     .mem_phase      (mem_phase),
-    .cfg_phase      (cfg_phase)
+    .cfg_phase      (cfg_phase),
+    .clock_bypass   (clock_bypass)
   );
 
   int errors = 0;
@@ -209,6 +211,9 @@ module hte_clocks_tb;
       if (tree_rise_ps != core_rise_ps) begin
         fail("clk_tree missed a core edge");
       end
+      if (clock_bypass !== 1'b0) begin
+        fail("clock gates bypassed in functional operation");
+      end
       if (mem_due != mem_seen) begin
         fail($sformatf("clk_mem edge expected %0d, seen %0d", mem_due, mem_seen));
       end
@@ -265,6 +270,9 @@ module hte_clocks_tb;
   always @(negedge clk_scan) begin
     if (shift_steady) begin
       scan_rises_seen++;
+      if (clock_bypass !== 1'b1) begin
+        fail("clock gates not bypassed in shift");
+      end
       if (tree_rise_ps != scan_rise_ps || mem_rise_ps != scan_rise_ps || cfg_rise_ps != scan_rise_ps) begin
         fail("scan edge missing on a clock tree in shift");
       end
