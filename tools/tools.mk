@@ -88,7 +88,7 @@ define equivalence
 	@python3 tools/eqcheck_prepare.py --netlist $(2) --remove-port scan_out \
 	  --out $(BUILD)/$(1)/eqcheck/in/netlist.v
 	@cp -r $(BUILD)/$(1)/synth_stages $(BUILD)/$(1)/eqcheck/in/stages
-	@sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS) $($(1)_MACRO_LIBS)))|' tools/$(1).eqcheck.yaml \
+	@sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(abspath $(SLOW_LIBS) $($(1)_MACRO_LIBS))))|' tools/$(1).eqcheck.yaml \
 	  > $(BUILD)/$(1)/eqcheck/job.yaml
 	@cd $$(realpath $(BUILD)/$(1)/eqcheck) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
 	  || { tail -30 eqcheck.log; exit 1; }
@@ -101,4 +101,12 @@ space := $(empty) $(empty)
 EQUIVALENCE_hte_engine := $(BUILD)/hte_engine/equivalence.pass
 $(EQUIVALENCE_hte_engine): $(BUILD)/hte_engine/placed.v tools/hte_engine.eqcheck.yaml tools/eqcheck_prepare.py
 	$(call equivalence,hte_engine,$(BUILD)/hte_engine/placed.v)
+	@touch $@
+
+# The top's synthesized netlist against its RTL. The placed one would differ
+# at the engines' scan inputs, which the RTL ties to 0 and layout joins to
+# the top's chains.
+EQUIVALENCE_hte_top := $(BUILD)/hte_top/equivalence.pass
+$(EQUIVALENCE_hte_top): $(BUILD)/hte_top/synth.v tools/hte_top.eqcheck.yaml tools/eqcheck_prepare.py
+	$(call equivalence,hte_top,$(BUILD)/hte_top/synth.v)
 	@touch $@
