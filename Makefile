@@ -73,7 +73,7 @@ hte_top_BLACKBOXES := hte_engine
 hte_top_MACRO_LEFS := $(SRAM_LEFS) $(BUILD)/hte_engine/hte_engine.lef
 hte_top_MACRO_LIBS := $(SRAM_LIBS) $(BUILD)/hte_engine/hte_engine_slow.lib
 hte_top_VIEWS := $(ENGINE_VIEWS)
-hte_top_PLACE_SCRIPTS := flow/hte_top/reset.tcl flow/hte_top/crossbar_registers.tcl
+hte_top_PLACE_SCRIPTS := flow/hte_top/reset.tcl flow/hte_top/crossbar_registers.tcl flow/hte_top/test_enables.tcl
 
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 
@@ -207,7 +207,8 @@ TOP_FLOW = $(FLOW_LIB) flow/hte_top/setup.tcl flow/hte_top/back_end.tcl $(SDC_DE
   $(wildcard $(STAGE_HOOKS)/top_*.tcl)
 hte_top_MACRO_GDS := $(ENGINE)/final.gds
 
-$(TOP)/clock.key: $(TOP)/placed.odb $(TOP_FLOW) flow/hte_top/clock.tcl flow/hte_top/sram_clocks.tcl FORCE
+$(TOP)/clock.key: $(TOP)/placed.odb $(TOP_FLOW) flow/hte_top/clock.tcl flow/hte_top/sram_clocks.tcl \
+  flow/hte_top/test_enables.tcl FORCE
 	$(call write_key,$(BACK_END_KEY))
 
 $(TOP)/clock.odb $(TOP)/clock.def &: $(TOP)/clock.key

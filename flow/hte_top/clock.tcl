@@ -7,6 +7,7 @@ source $here/../lib/corners.tcl
 source $here/../lib/scan.tcl
 source $here/back_end.tcl
 source $here/setup.tcl
+source $here/test_enables.tcl
 
 # Clock tree settings
 # The tree is built on M4 and up and estimated as M5, which carries its
@@ -31,6 +32,7 @@ set shift_corners {shift_slow shift_fast}
 
 read_top_corner_libraries $back_end_corners
 read_db $results/placed.odb
+keep_test_enables 1
 read_constraints
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layer_low-$max_layer
 set_clock_wires $clock_wire_layer

@@ -9,6 +9,7 @@ source $here/setup.tcl
 load_stage floorplan
 source $here/reset.tcl
 source $here/crossbar_registers.tcl
+source $here/test_enables.tcl
 
 # Chain i runs from scan_in[i] through a share of the top's flops into
 # engine i/4's chain i%4, then through a short tail of flops by the west
@@ -59,7 +60,7 @@ proc stitch {} {
   }
 }
 
-place_design $place_density stitch
+place_design $place_density stitch {build_test_enables $::scan_enable}
 
 stage_hook place
 report_stage placed
