@@ -2,7 +2,8 @@
 
 # clk_scan
 # The clock switch drives the whole tree from clk_scan, and the divider gates
-# pass it through their test enable, so every scan register is on clk_scan.
+# and the channels' bank gates pass it through their test enable, so every
+# scan register is on clk_scan.
 create_clock -name clk_scan -period 10000 [get_ports clk_scan]
 set_clock_uncertainty -setup 100 [get_clocks clk_scan]
 set_clock_uncertainty -hold 8 [get_clocks clk_scan]

@@ -165,10 +165,12 @@ of any one domain and a scan shift, provided ``clk_core`` keeps running.
 
 There are two modes. In ``func``, ``scan_mode`` and ``scan_en`` are 0. In
 ``shift`` both are 1, a glitch-free switch drives every scan register from
-``clk_scan``, and the divider gates pass the clock through their test enable.
-The test enable is taken from the switch's own synchronized selects, so it
-changes only while the switch has both clocks stopped and no runt pulse can
-reach ``clk_mem`` or ``clk_cfg``.
+``clk_scan``, and the divider gates and the channels' bank gates pass the
+clock through their test enable. The test enable is taken from the switch's
+own synchronized selects, so it changes only while the switch has both
+clocks stopped and no runt pulse can reach ``clk_mem``, ``clk_cfg`` or a
+bank. In ``func`` it still reaches every gate within a core cycle, since
+sign-off times it there like any other signal.
 
 Resets
 ------
