@@ -157,6 +157,9 @@ def judge_clocks(report, label, dump, domains):
             count = min(OFFENDERS, max(1, len(ranked) // 2))
             details += [f"latest {middle(arrival):.1f} ps  {pin}" for pin, arrival in ranked[::-1][:count]]
             details += [f"earliest {middle(arrival):.1f} ps  {pin}" for pin, arrival in ranked[:count]]
+        else:
+            details.append(f"bounded by latest {middle(ranked[-1][1]):.1f} ps  {ranked[-1][0]}")
+            details.append(f"bounded by earliest {middle(ranked[0][1]):.1f} ps  {ranked[0][0]}")
         if aside:
             details.append(f"set aside: {len(aside)} registers {pattern} at {aside[0]:.1f} to {aside[-1]:.1f} ps")
         report.verdict(skew <= SKEW_LIMIT_PS, f"{label} skew {clock}: {skew:.1f} ps over {len(ranked)} "
@@ -187,6 +190,9 @@ def judge_crossings(report, label, dump, pairs):
         worst = found[0][0]
         details = [f"{difference:+.1f} ps  {launch} -> {capture}"
                    for size, difference, launch, capture in found[:OFFENDERS] if size > CROSSING_LIMIT_PS]
+        if not details:
+            size, difference, launch, capture = found[0]
+            details.append(f"bounded by {difference:+.1f} ps  {launch} -> {capture}")
         report.verdict(worst <= CROSSING_LIMIT_PS, f"{label} crossing {first}/{second}: {worst:.1f} ps over "
                        f"{len(found)} register pairs (limit {CROSSING_LIMIT_PS:.0f} ps)", details)
 
