@@ -16,7 +16,7 @@ SIGNOFF_FLAGS ?=
   model bench bench4 check-clocks check-reset-x check-reset-x-netlist check-scan check-vt check-vt-fails readme-picture \
   top-clock top-route top-eco top-final signoff-top check-flat check-flat-fails \
   signoff check-final count-cells count-cells-fails handoff handoff-fails \
-  cell-tables cell-tables-fails
+  cell-tables cell-tables-fails scan-broadcast scan-broadcast-fails
 all: place pictures check-floorplan
 
 -include tools/sim.mk
@@ -464,6 +464,29 @@ check-clocks:
 
 check-reset-x:
 	tests/reset_x/run.sh
+
+# Scan shift in the middle of a broadcast, then the resets and checked traffic
+scan-broadcast:
+	tests/scan_broadcast/run.sh $(BUILD)/scan_broadcast
+
+# The bench must fail on a copy of the RTL with a planted fault, every run of
+# it on a stale write. The default fault keeps the remote-update queues'
+# complete bits through the core reset.
+SCAN_FAULT ?= remote_complete_held
+SCAN_FAULT_DIR := $(BUILD)/scan_broadcast_fault
+scan-broadcast-fails:
+	@tests/scan_broadcast/plant_fault.sh $(SCAN_FAULT) $(SCAN_FAULT_DIR)
+	@if RTL_ROOT=$(abspath $(SCAN_FAULT_DIR)) tests/scan_broadcast/run.sh $(SCAN_FAULT_DIR)/bench \
+	    > $(SCAN_FAULT_DIR)/run.txt 2>&1; then \
+	  cat $(SCAN_FAULT_DIR)/run.txt; echo "the scan broadcast bench passed the fault $(SCAN_FAULT)"; exit 1; \
+	fi
+	@cat $(SCAN_FAULT_DIR)/run.txt
+	@test $$(grep -c '^FAIL +seed' $(SCAN_FAULT_DIR)/run.txt) -eq 2 \
+	  || { echo "the scan broadcast bench did not fail both runs on the fault $(SCAN_FAULT)"; exit 1; }
+	@for log in $(SCAN_FAULT_DIR)/bench/seed_*.log; do \
+	  grep -q "stale write on channel" $$log || { echo "no stale write reported in $$log"; exit 1; }; \
+	done
+	@echo "the scan broadcast bench failed both runs on the fault $(SCAN_FAULT), on stale writes"
 
 check-reset-x-netlist: $(BUILD)/hte_top/placed.def $(BUILD)/hte_engine/placed.def
 	tests/reset_x/run.sh --netlist $(BUILD)/hte_top/placed.v --engine $(BUILD)/hte_engine/placed.v

@@ -56,8 +56,8 @@ signoff_partial() {
   [ $status -eq 0 ] && grep -q '^SIGNOFF PARTIAL' "$log.full"
 }
 
-steps=(reference signoff_top_function signoff_engine_function clocks reset_x engine_flow engine_early top_synthesis
-  top_early engine_vt vt_check_fails flat_check_fails count_cells_fails)
+steps=(reference signoff_top_function signoff_engine_function clocks reset_x scan_broadcast scan_broadcast_fails
+  engine_flow engine_early top_synthesis top_early engine_vt vt_check_fails flat_check_fails count_cells_fails)
 
 # testbench on the RTL, with coverage and mutants
 step signoff_top_function signoff_partial "$logs/signoff_top_function" \
@@ -65,11 +65,14 @@ step signoff_top_function signoff_partial "$logs/signoff_top_function" \
 step signoff_engine_function signoff_partial "$logs/signoff_engine_function" \
   signoff/hte_engine.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_engine_function &
 
-# reference model, clocks and reset behaviour in four states, own checks on bad input
+# reference model, clocks and reset behaviour in four states, scan shift in a
+# broadcast, own checks on bad input
 {
   step reference python3 tests/test_reference.py
   step clocks tests/clocks/run.sh
   step reset_x tests/reset_x/run.sh
+  step scan_broadcast make --no-print-directory scan-broadcast
+  step scan_broadcast_fails make --no-print-directory scan-broadcast-fails
   step vt_check_fails make --no-print-directory check-vt-fails
   step flat_check_fails make --no-print-directory check-flat-fails
   step count_cells_fails make --no-print-directory count-cells-fails
