@@ -287,9 +287,14 @@ run.
        first.
      - minor
      - Text corrected: the core reset after a shift clears the bus. The
-       missing test is listed in the verification plan.
-     - ``core_reset`` resets in full traffic; shift in the middle of a
-       broadcast is not covered.
+       engines still take the shifted bucket before that reset, and the
+       memory reset held through scan mode keeps it off the AXI ports.
+     - Bench ``scan_broadcast`` (``tests/scan_broadcast/run.sh``, ``make
+       scan-broadcast``): eight shifts in two runs, each begun with a
+       bucket in a bus register, four on each side, then every result,
+       read and write after the resets checked. It fails on remote-update
+       queues that keep their complete bits through the core reset
+       (``make scan-broadcast-fails``).
    * - U4
      - The second bus register might change the latency from key to AR,
        the read interval or the update rate.

@@ -356,11 +356,124 @@ the engines read the OR of the two. A third crossbar assertion,
 ``one_bucket_granted``, checks that one source at most holds the broadcast
 grant, so that the OR never mixes two buckets. It is judged with the other
 two, and it fired in ``update_heavy`` on a copy of the crossbar that
-granted sources s and s + 2 together. No test shifts the scan chains in
-the middle of a broadcast, because ``scan_shift`` lets the traffic drain
-first. The core reset that follows a shift clears ``bc_in_valid``, and
-``core_reset`` resets the block in full traffic, but a shift in the middle
-of a broadcast is not covered.
+granted sources s and s + 2 together. ``scan_shift`` lets the traffic
+drain before it shifts, so a bench of its own shifts in the middle of a
+broadcast (next section).
+
+Scan shift in the middle of a broadcast
+---------------------------------------
+
+``hte_scan_broadcast_tb`` (``tests/scan_broadcast``) is a bench of the top
+that enters scan shift while a bucket is on the broadcast bus. It drives the
+top's ports as the testbench does, with its own copies of the divided
+clocks, and answers each AXI channel from a memory of its own. That memory
+answers in 6 ``clk_mem`` cycles, so that the owners finish updates fast
+enough to keep the bus busy. The bench reads the crossbar's registers by
+name to see the bus.
+
+A run has a judged phase of traffic and then four rounds. Each round offers
+traffic with 85% updates for 800 cycles. At a core cycle in which
+``clk_scan`` is low, a bucket is on the bus and the arbiter holds the grant
+of the next first beat, the host drops its queries, ``rst_mem_n`` is
+asserted and ``scan_mode`` rises. ``scan_en`` rises in the first
+``clk_scan`` low phase that comes four cycles or more later and follows an
+edge that left a bucket in a bus register. This entry differs from that of
+the integration notes (section Scan) in two points only. The traffic is
+still running, and ``rst_mem_n`` falls with ``scan_mode`` instead of before
+``clk_scan`` starts, which still holds the channels in reset through all of
+scan mode. Then come 20 to 32 ``clk_scan`` cycles of shift, and the exit and
+the resets as the integration notes give them, with no new ``div_sync``.
+After the resets the host writes a new BASE and matrix, writes a new table
+of 256 keys into all four replicas and offers 2,500 cycles of traffic with
+40% updates. ``clk_scan`` runs throughout.
+
+The RTL has no chains, so the bench stands in for them. Just after every
+``clk_tree`` edge with ``scan_en`` at 1 it loads random values into the
+registers of the broadcast path: the engines' broadcast output registers,
+the arbiter, both bus registers with ``bc_in_valid`` and ``bc_in_first``,
+the acknowledgement registers and every remote-update queue. The last edge
+of a shift loads ``bc_in_valid`` with 1, so every shift ends with a bucket
+of arbitrary data on the bus. Every other register keeps its state through
+the shift.
+
+To give every result and every write one right value, the host offers
+nothing else for a bucket with an open update, and an update only for a
+bucket with nothing open. The bench checks the following, with the RTL's
+own assertions on (``--assert``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Check
+     - When
+   * - ``bc_in_valid`` is 1 just before the first shift edge, and the grant
+       that loaded the bus names the side
+     - every shift. The run fails unless a shift began with a bucket in
+       each side's bus register
+   * - ``bc_in_valid`` is 1 after the last shift edge
+     - every shift
+   * - Status, value, tag and key of every result, against the bench's table
+     - from the first reset, except from the entry into scan mode to the end
+       of the resets that follow
+   * - Every read is of a bucket that an open query needs
+     - as above
+   * - Every write of every channel is the write of an open update, with its
+       address and data, once on each channel
+     - as above, so every write from the release of the resets on
+   * - An update's result leaves after all four B responses of its write
+     - as above
+   * - Every replica holds the bench's table
+     - after each round's traffic
+   * - No query open for 4,000 cycles, and a limit on the run's cycles
+     - always
+
+``make scan-broadcast`` builds the bench with Verilator and runs it with
+seeds 1 and 2. On commit 7c47150 the build took about 20 s and each run
+about 1 s, and both passed.
+
+======  ======  =======================  ====  ====  =======  =====  ======
+Seed    Shifts  With a bucket on the     West  East  Results  Reads  Writes
+                bus at the first edge
+======  ======  =======================  ====  ====  =======  =====  ======
+1       4       4                        2     2     4,817    4,986  8,608
+2       4       4                        2     2     4,879    5,123  8,500
+======  ======  =======================  ====  ====  =======  =====  ======
+
+Note that the shifted bucket does reach the engines. Between the last shift
+edge and the core reset the block runs on the shifted state, and the
+remote-update queues took one or two bus beats in every round. Their
+writes never reach an AXI port, because ``rst_mem_n`` is held through that
+time, and the core reset then clears the queues. So it is the memory reset
+held through scan mode, and not the bus registers' reset, that keeps a
+shifted bucket out of the replicas.
+
+``make scan-broadcast-fails`` copies the RTL to
+``build/scan_broadcast_fault`` with one fault planted
+(``tests/scan_broadcast/plant_fault.sh``) and passes only when both runs
+fail and report a stale write. The fault, ``remote_complete_held``, keeps
+the complete bits of the remote-update queues through the core reset. On
+commit b00fd5a both runs failed in the first round, seed 1 with ``stale
+write on channel 0: bucket 442e0380, which no open update changes`` about
+ten cycles after the resets were released, before an owner's assertion in
+``hte_inflight_table`` stopped the run.
+
+Two faults in the bus register itself pass the bench, and they can't be
+caught after a shift. The valid with no reset, loaded from the arbiter in
+every cycle (``bus_valid_unreset``), and the valid held through the core
+reset (``bus_valid_held``) both leave the valid at 0 before the reset,
+because at least four ``clk_scan`` edges and the switch back to ``clk_core``
+come between the last shift edge and the core reset, and each edge loads the
+valid from the arbiter. The complete-bit fault also passed a copy of the
+bench that loads only the crossbar's registers, because the queues write out
+the buckets that they take before the reset.
+
+The other checks were seen to fail on copies of the bench or the RTL. A
+bench that raised ``scan_en`` only when the bus was empty failed on its
+eight shifts with ``no shift started with a bucket in each side's bus
+register``. A bench that loaded ``bc_in_valid`` with 0 failed after the
+first shift. A result value with bit 0 inverted failed the result check,
+and broadcast data with bit 0 inverted failed the write check.
 
 Coverage and mutants
 --------------------

@@ -97,7 +97,11 @@ section RTL freeze).
     two-beat link rule by reasoning, not by a proof (verification plan,
     section Coverage and mutants). That bench counts only outside release
     runs, where the engine's check catches 29 of 30 and 20 of 20.
-  - No test shifts the scan chains in the middle of a broadcast.
+  - Between the end of a scan shift and the core reset the engines take
+    the shifted bucket from the broadcast bus into their remote-update
+    queues. Only `rst_mem_n`, held through scan mode as the integration
+    notes ask, keeps its write off the AXI ports (bench `scan_broadcast`,
+    verification plan, section Scan shift in the middle of a broadcast).
   - The engine's hand-off views time at -10.0 ps setup at SS in `make
     handoff` (19 crossbar output ports), because the hand-off constraints
     give the port budgets from the mean clock arrival as a number and
@@ -198,6 +202,9 @@ function checks, the small checks in a row, and the engine's flow
 followed by its early run beside the top's synthesis and early run. Its
 last run here (commit f7206af, release 1.1, a clean clone, empty HOME)
 passed its 13 steps in 10 minutes on 15 cores, with nothing beside it.
+The two steps of the scan broadcast bench (`scan_broadcast` and
+`scan_broadcast_fails`) came later and passed on their own on a clean
+clone with an empty HOME (commit b00fd5a), in 23 s and 22 s.
 
 Other targets:
 
@@ -213,6 +220,8 @@ Other targets:
 | `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, LEF, Liberty, netlists, SPEF and SDC at each corner), read back and checked; `HANDOFF_THREADS=N` sets the sessions' threads |
 | `make handoff-fails` | each hand-off check shown failing on a broken copy of a view |
 | `make check-scan check-vt check-reset-x-netlist` | own checks on the placed netlists |
+| `make scan-broadcast` | the bench that shifts the scan chains in the middle of a broadcast, on the RTL, then checks the block after the resets |
+| `make scan-broadcast-fails` | that bench failing on a copy of the RTL with a planted fault (`SCAN_FAULT=NAME` picks one of `tests/scan_broadcast/plant_fault.sh`) |
 | `make count-cells` | the routed top's cells by kind, with repeaters by bus and hold buffers by endpoint (`CELLS_RUN=NAME` titles the table) |
 | `make cell-tables` | the specification's per-unit cell tables rebuilt from synthesis with modules apart and compared with the specification (`UPDATE=1` writes them); `make cell-tables-fails` shows the comparison failing |
 
