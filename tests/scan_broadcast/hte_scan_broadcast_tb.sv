@@ -883,6 +883,7 @@ module hte_scan_broadcast_tb;
   bit  shifting = 0;
   int  shift_edges = 0;
   int  side_hits [2] = '{0, 0};
+  int  beat_hits [2] = '{0, 0};
   int  shifts = 0;
   int  shifts_on_bus = 0;
   int  window_arrivals = 0;
@@ -972,6 +973,7 @@ module hte_scan_broadcast_tb;
         if (bus_valid_now === 1'b1 && source >= 0) begin
           shifts_on_bus++;
           side_hits[source / 2]++;
+          beat_hits[bus_first_now]++;
         end
         $display("cycle %0d: shift %0d starts with bc_in_valid %b, bc_in_first %b, bucket of engine %0d in the %s bus register",
                  cycle, shifts, bus_valid_now, bus_first_now, source,
@@ -1035,7 +1037,7 @@ module hte_scan_broadcast_tb;
     while (!aimed && waited < 12) begin
       scan_cycles(1);
       waited++;
-      aimed = scan_rises - mode_rise >= 4 && bus_valid_now === 1'b1;
+      aimed = scan_rises - mode_rise >= 4 && bus_valid_now === 1'b1 && bus_first_now === 1'(round % 2 == 0);
     end
     if (!aimed) begin
       while (scan_rises - mode_rise < 4) begin
@@ -1104,16 +1106,20 @@ module hte_scan_broadcast_tb;
     check_replicas("before the first shift");
 
     rounds = 0;
-    while (rounds < ROUNDS || ((side_hits[0] == 0 || side_hits[1] == 0) && rounds < ROUNDS + MORE_ROUNDS)) begin
+    while (rounds < ROUNDS || ((side_hits[0] == 0 || side_hits[1] == 0 || beat_hits[0] == 0 || beat_hits[1] == 0) &&
+                               rounds < ROUNDS + MORE_ROUNDS)) begin
       scan_round(rounds);
       rounds++;
     end
-    $display("%0d shifts, %0d of them started with a bucket on the bus: %0d from the west bus register, %0d from the east",
-             shifts, shifts_on_bus, side_hits[0], side_hits[1]);
+    $display("%0d shifts, %0d of them started with a bucket on the bus: %0d from the west bus register, %0d from the east, %0d on a first beat, %0d on a second",
+             shifts, shifts_on_bus, side_hits[0], side_hits[1], beat_hits[1], beat_hits[0]);
     $display("judged: %0d results, %0d reads, %0d writes", results_judged, reads_judged,
              writes_judged);
     if (side_hits[0] == 0 || side_hits[1] == 0) begin
       fail("no shift started with a bucket in each side's bus register");
+    end
+    if (beat_hits[0] == 0 || beat_hits[1] == 0) begin
+      fail("no shift started on each beat of a bucket");
     end
     finish_run();
   end
