@@ -287,8 +287,9 @@ run.
        first.
      - minor
      - Text corrected: the core reset after a shift clears the bus. The
-       engines still take the shifted bucket before that reset, and the
-       memory reset held through scan mode keeps it off the AXI ports.
+       engines still take the shifted bucket before that reset. The
+       memory reset held through scan mode keeps it off the AXI ports, and
+       the core reset clears it from the remote-update queues.
      - Bench ``scan_broadcast`` (``tests/scan_broadcast/run.sh``, ``make
        scan-broadcast``): eight shifts in two runs, each begun with a
        bucket in a bus register, four on each side, then every result,

@@ -429,31 +429,38 @@ own assertions on (``--assert``).
      - always
 
 ``make scan-broadcast`` builds the bench with Verilator and runs it with
-seeds 1 and 2. On commit 7c47150 the build took about 20 s and each run
-about 1 s, and both passed.
+seeds 1 and 2. Even rounds raise ``scan_en`` after a first beat and odd
+rounds after a second, and a run fails unless a shift began on each. On
+commit 62c17df the build took about 20 s and each run about 1 s, and both
+passed. The table counts the shifts that began with a bucket on the bus by
+the bus register that held it and by its beat.
 
-======  ======  =======================  ====  ====  =======  =====  ======
-Seed    Shifts  With a bucket on the     West  East  Results  Reads  Writes
-                bus at the first edge
-======  ======  =======================  ====  ====  =======  =====  ======
-1       4       4                        2     2     4,817    4,986  8,608
-2       4       4                        2     2     4,879    5,123  8,500
-======  ======  =======================  ====  ====  =======  =====  ======
+====  ======  ====  ====  =====  ======  =======  =====  ======
+Seed  Shifts  West  East  First  Second  Results  Reads  Writes
+====  ======  ====  ====  =====  ======  =======  =====  ======
+1     4       1     3     2      2       4,792    4,969  8,520
+2     4       3     1     2      2       4,904    5,156  8,576
+====  ======  ====  ====  =====  ======  =======  =====  ======
 
 Note that the shifted bucket does reach the engines. Between the last shift
 edge and the core reset the block runs on the shifted state, and the
-remote-update queues took one or two bus beats in every round. Their
-writes never reach an AXI port, because ``rst_mem_n`` is held through that
-time, and the core reset then clears the queues. So it is the memory reset
-held through scan mode, and not the bus registers' reset, that keeps a
-shifted bucket out of the replicas.
+remote-update queues took one to four bus beats in every round. Beats in an
+order that normal operation never gives can leave complete entries behind an
+incomplete one, and these wait in the queue until the core reset clears it.
+In one round of a copy of the bench that loads only the crossbar's
+registers, the queues of engines 0 and 3 each held three complete entries of
+four behind an incomplete one when the reset came, and engine 0's count
+stood at 7. None of this reaches an AXI port before the reset, because
+``rst_mem_n`` is held. So it is the core reset of the remote-update queues,
+with the memory reset held through scan mode, and not the bus registers'
+reset, that keeps a shifted bucket out of the replicas.
 
 ``make scan-broadcast-fails`` copies the RTL to
 ``build/scan_broadcast_fault`` with one fault planted
 (``tests/scan_broadcast/plant_fault.sh``) and passes only when both runs
 fail and report a stale write. The fault, ``remote_complete_held``, keeps
 the complete bits of the remote-update queues through the core reset. On
-commit b00fd5a both runs failed in the first round, seed 1 with ``stale
+commit 62c17df both runs failed in the first round, seed 1 with ``stale
 write on channel 0: bucket 442e0380, which no open update changes`` about
 ten cycles after the resets were released, before an owner's assertion in
 ``hte_inflight_table`` stopped the run.
@@ -464,16 +471,19 @@ every cycle (``bus_valid_unreset``), and the valid held through the core
 reset (``bus_valid_held``) both leave the valid at 0 before the reset,
 because at least four ``clk_scan`` edges and the switch back to ``clk_core``
 come between the last shift edge and the core reset, and each edge loads the
-valid from the arbiter. The complete-bit fault also passed a copy of the
-bench that loads only the crossbar's registers, because the queues write out
-the buckets that they take before the reset.
+valid from the arbiter. A copy of the bench that loads only the crossbar's
+registers still failed the complete-bit fault with seed 1, in the second
+round, where the queues had taken three shifted beats before the reset and
+all four channels then wrote the same stale bucket. Seed 2 passed on that
+copy.
 
 The other checks were seen to fail on copies of the bench or the RTL. A
 bench that raised ``scan_en`` only when the bus was empty failed on its
 eight shifts with ``no shift started with a bucket in each side's bus
-register``. A bench that loaded ``bc_in_valid`` with 0 failed after the
-first shift. A result value with bit 0 inverted failed the result check,
-and broadcast data with bit 0 inverted failed the write check.
+register`` and ``no shift started on each beat of a bucket``. A bench that
+loaded ``bc_in_valid`` with 0 failed after the first shift. A result value
+with bit 0 inverted failed the result check, and broadcast data with bit 0
+inverted failed the write check.
 
 Coverage and mutants
 --------------------

@@ -99,9 +99,11 @@ section RTL freeze).
     runs, where the engine's check catches 29 of 30 and 20 of 20.
   - Between the end of a scan shift and the core reset the engines take
     the shifted bucket from the broadcast bus into their remote-update
-    queues. Only `rst_mem_n`, held through scan mode as the integration
-    notes ask, keeps its write off the AXI ports (bench `scan_broadcast`,
-    verification plan, section Scan shift in the middle of a broadcast).
+    queues, where it can leave complete entries that wait for the reset.
+    Only `rst_mem_n`, held through scan mode as the integration notes ask,
+    keeps them off the AXI ports until the core reset clears the queues
+    (bench `scan_broadcast`, verification plan, section Scan shift in the
+    middle of a broadcast).
   - The engine's hand-off views time at -10.0 ps setup at SS in `make
     handoff` (19 crossbar output ports), because the hand-off constraints
     give the port budgets from the mean clock arrival as a number and
