@@ -206,7 +206,7 @@ last run here (commit f7206af, release 1.1, a clean clone, empty HOME)
 passed its 13 steps in 10 minutes on 15 cores, with nothing beside it.
 The two steps of the scan broadcast bench (`scan_broadcast` and
 `scan_broadcast_fails`) came later and passed on their own on a clean
-clone with an empty HOME (commit b00fd5a), in 23 s and 22 s.
+clone with an empty HOME (commit 2d1eb2d), in 21 s each.
 
 Other targets:
 
