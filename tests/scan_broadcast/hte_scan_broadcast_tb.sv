@@ -881,7 +881,6 @@ module hte_scan_broadcast_tb;
 
   bit  last_shift_edge = 0;
   bit  shifting = 0;
-  int  shift_edges = 0;
   int  side_hits [2] = '{0, 0};
   int  beat_hits [2] = '{0, 0};
   int  shifts = 0;
@@ -979,7 +978,6 @@ module hte_scan_broadcast_tb;
                  cycle, shifts, bus_valid_now, bus_first_now, source,
                  source < 0 ? "no" : (source < 2 ? "west" : "east"));
       end
-      shift_edges++;
       #0.05;
       load_shifted(last_shift_edge);
     end else begin
