@@ -60,7 +60,10 @@ proc stitch {} {
   }
 }
 
-place_design $place_density stitch {build_test_enables $::scan_enable}
+place_design $place_density stitch {
+  build_test_enables $::scan_enable
+  build_engine_reset_chain
+}
 
 stage_hook place
 report_stage placed

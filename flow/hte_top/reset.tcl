@@ -161,3 +161,97 @@ puts "reset: [llength $local_pins] other loads of $reset_port on reset_local"
 foreach object $fixed {
   $object setDoNotTouch 1
 }
+
+# Synchronized core reset to the engines
+# The engines' rst_n pins hung on the repair's tree of the whole core reset,
+# 18 stages from the synchronizer, and engine 0's missed by 59 ps after the
+# ECO (run t30), against the engine's own reset tree of 172 ps behind its
+# pin. After the timing-driven placement they get a chain like the raw
+# reset's: a head beside the synchronizer's first inverter and a buffer
+# west of each engine, kept from repair and routed on the upper layers. The other cells are placed by then, so the
+# buffers are left to the legalizer rather than fixed on free sites.
+proc placed_buffer {name master x y net} {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  return $inst
+}
+
+# The net nearest the synchronizer that carries a pin's polarity, up through
+# the buffers and inverters that repair put in between
+proc reset_source_net {iterm} {
+  set net [$iterm getNet]
+  set found $net
+  set inverted 0
+  while {1} {
+    set driver {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq {} || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName] name]} {
+      return $found
+    }
+    if {$name eq "INV"} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[$driver findITerm A] getNet]
+    if {!$inverted} {
+      set found $net
+    }
+  }
+}
+
+proc build_engine_reset_chain {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::reset_buffer]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [set iterm [$inst findITerm rst_n]] ne "NULL"} {
+      lappend pins [list $iterm [[$inst getBBox] xMin]]
+    }
+  }
+  if {![llength $pins]} {
+    error "reset: no engine rst_n pin"
+  }
+  set pins [lsort -integer -index 1 $pins]
+  set root [reset_source_net [lindex $pins 0 0]]
+  foreach item $pins {
+    if {[reset_source_net [lindex $item 0]] ne $root} {
+      error "reset: the engines' rst_n pins have different drivers"
+    }
+    [lindex $item 0] disconnect
+  }
+
+  lassign [net_driver_center $root] head_x head_y
+  set head [placed_buffer engine_reset_head $master $head_x $head_y $root]
+  set net [driven_net $head engine_reset_head_out]
+  set fixed [list $head $net]
+  set index 0
+  set from [inst_center $head]
+  foreach item $pins {
+    set iterm [lindex $item 0]
+    set engine [$iterm getInst]
+    set pin_box [$iterm getBBox]
+    set x [expr {[[$engine getBBox] xMin] - [dbu $::engine_halo] - [$master getWidth]}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - [$master getHeight] / 2}]
+    lassign $from from_x from_y
+    set pieces [expr {max(1, int(ceil(double(abs($x - $from_x) + abs($y - $from_y)) / [dbu $::reset_leg])))}]
+    for {set piece 1} {$piece <= $pieces} {incr piece} {
+      set piece_x [expr {$from_x + ($x - $from_x) * $piece / $pieces}]
+      set piece_y [expr {$from_y + ($y - $from_y) * $piece / $pieces}]
+      set buffer [placed_buffer engine_reset_repeater_$index $master $piece_x $piece_y $net]
+      set net [driven_net $buffer engine_reset_repeater_${index}_out]
+      lappend fixed $buffer $net
+      incr index
+    }
+    $iterm connect $net
+    set from [inst_center $buffer]
+  }
+  foreach object $fixed {
+    $object setDoNotTouch 1
+  }
+  puts "reset: [llength $pins] engine rst_n pins on a chain of $index repeaters from [$root getName]"
+}

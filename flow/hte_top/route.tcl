@@ -11,7 +11,8 @@ source $here/setup.tcl
 
 # Routing settings
 # The raw core reset gates the handshake outputs of the far engines within
-# one cycle less the output budget, and the write acknowledgements run from
+# one cycle less the output budget, the synchronized one meets the engines'
+# own reset trees, and the write acknowledgements run from
 # engine to engine with no register in the top. Their nets and repeaters
 # keep to the fast upper layers. M7 runs north and south in this kit, so
 # the long runs east and west take M6.
@@ -34,6 +35,7 @@ set extraction_rules $platform/rcx_patterns.rules
 set fast_layers M6-M7
 set fast_ports {rst_core_n}
 set fast_pins {u_engine*/ack_out_* u_engine*/ack_in_*}
+set fast_reset_pins {u_engine*/rst_n}
 
 # Long nets keep off M2 and M3, whose wires have two to four times the
 # resistance of M4 to M7, which the estimates before routing take as the
@@ -62,7 +64,7 @@ detailed_placement
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layer_low-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
 set_global_routing_layer_adjustment $upper_layers $upper_layer_adjustment
-set fast_nets [fast_net_names $fast_ports $fast_pins]
+set fast_nets [concat [fast_net_names $fast_ports $fast_pins] [fast_net_names {} $fast_reset_pins]]
 puts "route: [llength $fast_nets] nets on $fast_layers"
 set long_nets {}
 foreach net [long_nets $long_net_length] {
