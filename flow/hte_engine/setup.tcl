@@ -45,3 +45,6 @@ set scan_no_chain_end {*u_sync*stage*0*}
 
 # Placement
 set place_density 0.62
+set crossbar_ports {xreq_* xres_* bc_* ack_*}
+set port_register_rows 24
+set port_register_share 0.7

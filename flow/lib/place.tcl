@@ -1,6 +1,6 @@
 # Placement and reports
 
-proc place_design {density stitch} {
+proc place_design {density stitch {placed_globally {}}} {
   set_routing_layers -signal $::min_layer-$::max_layer
 
   # A first placement gives the flops places to stitch the chains by.
@@ -8,6 +8,7 @@ proc place_design {density stitch} {
   eval $stitch
 
   global_placement -timing_driven -skip_initial_place -density $density
+  eval $placed_globally
   estimate_parasitics -placement
   repair_design
   detailed_placement

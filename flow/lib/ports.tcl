@@ -72,3 +72,29 @@ proc buffer_bare_ports {master skip {directions {INPUT OUTPUT}}} {
   }
   return $count
 }
+
+# Registers that launch to the output ports matching the patterns, each with
+# the mean x of its ports' pins in database units
+proc output_port_registers {patterns} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach name [ports_matching $patterns] {
+    set bterm [$block findBTerm $name]
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach start [get_fanin -to [get_ports $name] -startpoints_only -flat] {
+      if {[get_property $start is_port]} {
+        continue
+      }
+      dict lappend found [get_full_name [$start instance]] $x
+    }
+  }
+  set registers {}
+  dict for {name xs} $found {
+    lappend registers [list [$block findInst $name] [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+  }
+  return $registers
+}
