@@ -136,7 +136,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Back end of the engine: clock tree, routing and the final database, each
 # stage keyed like the ones before it
 BACK_END_KEY = '$(TOOL_VERSIONS)' '$(DONT_USE)' '$(SLOW_LIBS) $(FAST_LIBS)' $(THREADS)
-ENGINE_FLOW = $(FLOW_LIB) flow/hte_engine/setup.tcl $(SDC_DEPS_hte_engine)
+ENGINE_FLOW = $(FLOW_LIB) flow/hte_engine/setup.tcl $(SDC_DEPS_hte_engine) $(wildcard $(STAGE_HOOKS)/engine_*.tcl)
 
 $(ENGINE)/clock.key: $(ENGINE)/placed.odb $(ENGINE_FLOW) flow/hte_engine/clock.tcl FORCE
 	$(call write_key,$(BACK_END_KEY))

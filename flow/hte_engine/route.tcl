@@ -11,6 +11,7 @@ source $here/setup.tcl
 set corners {slow fast}
 set clock_layer_low M4
 set layer_adjustment 0.25
+set setup_margin 5
 set hold_margin 10
 set fill_cells {}
 foreach vt {R L} {
@@ -32,9 +33,10 @@ report_stage global_route
 write_corner_summary global_route $corners
 
 # Repair on global routes
+stage_hook engine_repair
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/route_congestion_repaired.rpt
