@@ -16,7 +16,7 @@ SIGNOFF_FLAGS ?=
   model bench bench4 check-clocks check-reset-x check-reset-x-netlist check-scan check-vt check-vt-fails readme-picture \
   top-clock top-route top-eco top-final signoff-top check-flat check-flat-fails \
   signoff check-final count-cells count-cells-fails handoff handoff-fails \
-  cell-tables cell-tables-fails scan-broadcast scan-broadcast-fails
+  cell-tables cell-tables-fails scan-broadcast scan-broadcast-fails bank-gates bank-gates-fails
 all: place pictures check-floorplan
 
 -include tools/sim.mk
@@ -488,6 +488,31 @@ scan-broadcast-fails:
 	  grep -q "stale write on channel" $$log || { echo "no stale write reported in $$log"; exit 1; }; \
 	done
 	@echo "the scan broadcast bench failed both runs on the fault $(SCAN_FAULT), on stale writes"
+
+# The channel write side's gated banks in lockstep with the enable multiplexers
+bank-gates:
+	tests/bank_gates/run.sh $(BUILD)/bank_gates
+
+# The bench must fail every run, on its own comparison, on a copy of the RTL
+# with a fault in the write side. The default fault opens the low bank's gate
+# on every write beat.
+BANK_FAULT ?= low_gate_valid
+BANK_FAULT_DIR := $(BUILD)/bank_gates_fault
+bank-gates-fails:
+	@tests/bank_gates/plant_fault.sh $(BANK_FAULT) $(BANK_FAULT_DIR)
+	@if RTL_ROOT=$(abspath $(BANK_FAULT_DIR)) tests/bank_gates/run.sh $(BANK_FAULT_DIR)/bench \
+	    > $(BANK_FAULT_DIR)/run.txt 2>&1; then \
+	  cat $(BANK_FAULT_DIR)/run.txt; echo "the bank gates bench passed the fault $(BANK_FAULT)"; exit 1; \
+	fi
+	@cat $(BANK_FAULT_DIR)/run.txt
+	@! grep -q -e '^PASS' -e '^FAIL build' $(BANK_FAULT_DIR)/run.txt \
+	  || { echo "the bank gates bench did not fail every run on the fault $(BANK_FAULT)"; exit 1; }
+	@test $$(grep -c '^FAIL +seed' $(BANK_FAULT_DIR)/run.txt) -eq 5 \
+	  || { echo "the bank gates bench did not fail all five runs on the fault $(BANK_FAULT)"; exit 1; }
+	@for log in $(BANK_FAULT_DIR)/bench/seed_*.log $(BANK_FAULT_DIR)/bench/four_state.log; do \
+	  grep -q '^ERROR' $$log || { echo "no comparison failed in $$log"; exit 1; }; \
+	done
+	@echo "the bank gates bench failed all five runs on the fault $(BANK_FAULT), each on its own comparison"
 
 check-reset-x-netlist: $(BUILD)/hte_top/placed.def $(BUILD)/hte_engine/placed.def
 	tests/reset_x/run.sh --netlist $(BUILD)/hte_top/placed.v --engine $(BUILD)/hte_engine/placed.v
