@@ -485,6 +485,100 @@ loaded ``bc_in_valid`` with 0 failed after the first shift. A result value
 with bit 0 inverted failed the result check, and broadcast data with bit 0
 inverted failed the write check.
 
+Clock gates of the write banks
+------------------------------
+
+Each channel's write side loads its three register banks through clock
+gates, where release 1.1 had an enable multiplexer on every bit
+(Specification, section Area recovery in the top). The gated banks must
+load the same values in the same cycles as the multiplexed ones. An
+equivalence check of the release 1.1 write side against the synthesized
+netlist of the gated one ended without an answer, so a lockstep bench
+stands in for it.
+
+``hte_bank_gates_tb`` (``tests/bank_gates``) runs ``hte_channel_write``
+beside ``hte_channel_write_enables``, which is the write side as it stood
+in release 1.1 and is kept with the bench as its reference. Both take the
+same inputs and the clocks and resets of one ``hte_clocks``, and the gates
+use the kit cell's model with its latch. The bench offers a random input
+in every core cycle, in one of three ways that a run selects:
+
+- just after the core edge (the default);
+- at a random time inside the core cycle (``+mid_cycle``), which moves a
+  gate enable while the clock is high;
+- from registers on ``clk_tree`` (``+registered``), as the engine drives
+  the port.
+
+A run has 200 rounds of 200 to 599 cycles, each round with its own share
+of write beats (20% to 99%). ``awready`` and ``wready`` are 1 two cycles in
+three and ``bvalid`` one in two. A round ends with one of six events, drawn
+with equal chance: a core reset, a memory reset, both, a scan window, a new
+BASE or nothing. Resets assert and release at a random time inside a core
+cycle. A scan window starts ``clk_scan`` (10 ns) at a random offset from
+the core edges and holds ``scan_mode`` for 5 to 34 ``clk_scan`` edges, and
+about half the windows end with both resets.
+
+The RTL has no scan chains, so in a scan window the gates pass every
+``clk_scan`` edge and load their banks, while the multiplexers hold theirs.
+After a window a bank is therefore compared again from the first cycle in
+which both versions hold the same value, which is the next load of that
+bank. The bench checks the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Check
+     - When
+   * - ``wr_ready``, ``wack_valid``, ``wack_error``, ``write_error``,
+       ``aw_valid`` and ``w_valid`` equal, unknown values included
+     - the middle of every core cycle from the first reset, outside scan
+       windows
+   * - The low half with its index, the high half, and the AW and W
+       registers (``aw_bucket``, ``w_data``) equal
+     - as above, and after a scan window once the bank is back in step
+   * - ``low_clk`` and ``high_clk`` rise and fall only with ``clk_tree``,
+       ``word_clk`` only with ``clk_mem``
+     - always
+   * - Every bank back in step, every gated clock pulsed, at least one scan
+       window
+     - at the end of the run
+
+``make bank-gates`` builds the bench with Verilator and runs it four times,
+then once in the four-state simulator. On commit 33cd303 the whole target
+took about 5 s and every run passed. The table counts the core cycles
+compared and the pulses of each gated clock.
+
+==========================  =======  ======  ======  ========  ============  ===========  =============
+Run                         Cycles   Low     High    AW and W  Scan windows  Core resets  Memory resets
+==========================  =======  ======  ======  ========  ============  ===========  =============
+seed 1                      81,588   24,892  25,311  11,984    14            61           54
+seed 2, mid-cycle           78,269   23,945  24,212  11,545    21            58           56
+seed 3, registered          80,567   24,381  24,105  11,273    15            69           66
+seed 4, mid-cycle           83,473   25,641  25,764  12,371    19            60           51
+seed 5, mid-cycle, 4-state  84,241   26,428  26,679  12,393    24            88           71
+==========================  =======  ======  ======  ========  ============  ===========  =============
+
+A move to AXI at the same ``clk_mem`` edge as a first beat, where the AW
+and W registers must take the low half before it is overwritten, came 3,447
+to 3,788 times in each run.
+
+``make bank-gates-fails`` copies the RTL to ``build/bank_gates_fault`` with
+one fault planted in the write side (``tests/bank_gates/plant_fault.sh``)
+and passes only when all five runs fail on one of the bench's own checks.
+The default fault, ``low_gate_valid``, opens the low bank's gate on every
+write beat. On commit 33cd303 every run failed within two cycles of the
+first comparison, seed 1 with ``BENCH FAIL: 58.608 ns: low half and index
+bank differs``. With ``BANK_FAULT=word_gate_test_on`` (the AW and W gate's
+test enable tied to 1) all five failed on ``AW and W registers differ``, and
+with ``BANK_FAULT=low_gate_no_latch`` (the low gate as a plain AND of clock
+and enable) all five failed on ``low_clk rose without clk_tree`` or
+``low_clk fell without clk_tree`` within the first 10 ns.
+
+The bench judges the RTL, with zero delays and the kit cell's model. It
+does not cover the netlist, the content that scan chains would shift into
+the banks, or the other modules of the channel.
+
 Coverage and mutants
 --------------------
 

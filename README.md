@@ -206,7 +206,9 @@ last run here (commit f7206af, release 1.1, a clean clone, empty HOME)
 passed its 13 steps in 10 minutes on 15 cores, with nothing beside it.
 The two steps of the scan broadcast bench (`scan_broadcast` and
 `scan_broadcast_fails`) came later and passed on their own on a clean
-clone with an empty HOME (commit 2d1eb2d), in 21 s each.
+clone with an empty HOME (commit 2d1eb2d), in 21 s each, and so did the
+two steps of the bank gates bench (`bank_gates` and `bank_gates_fails`,
+commit 33cd303), in 6 and 5 s.
 
 Other targets:
 
@@ -224,6 +226,8 @@ Other targets:
 | `make check-scan check-vt check-reset-x-netlist` | own checks on the placed netlists |
 | `make scan-broadcast` | the bench that shifts the scan chains in the middle of a broadcast, on the RTL, then checks the block after the resets |
 | `make scan-broadcast-fails` | that bench failing on a copy of the RTL with a planted fault (`SCAN_FAULT=NAME` picks one of `tests/scan_broadcast/plant_fault.sh`) |
+| `make bank-gates` | the bench that runs the channel write side's gated banks in lockstep with its release 1.1 enable multiplexers, on the RTL, in two and four states |
+| `make bank-gates-fails` | that bench failing on a copy of the RTL with a planted fault in the write side (`BANK_FAULT=NAME` picks one of `tests/bank_gates/plant_fault.sh`) |
 | `make count-cells` | the routed top's cells by kind, with repeaters by bus and hold buffers by endpoint (`CELLS_RUN=NAME` titles the table) |
 | `make cell-tables` | the specification's per-unit cell tables rebuilt from synthesis with modules apart and compared with the specification (`UPDATE=1` writes them); `make cell-tables-fails` shows the comparison failing |
 
