@@ -7,7 +7,9 @@ added cases S1 to S4, and a review of the top's floorplan without the AXI band (
 T1 to T10. Run t21 kept the AXI band, so T4 to T6 and T10 concern a
 floorplan that was built and then left. A review of the crossbar's two bus
 registers and the top's outline at its goal (runs t22 and after), by a
-reviewer with no part in the change, added U1 to U8. Each row gives the failing case, its severity, the fix
+reviewer with no part in the change, added U1 to U8. A review of the
+clock gates on the channels' write banks (runs t30 and after), again by a
+reviewer with no part in the change, added V1 to V10. Each row gives the failing case, its severity, the fix
 now in the specification (or the reason for none) and the test or run that
 covers it. Test names are runs of the top-level testbench (``+test=NAME``)
 unless another script is named. Rows covered by a layout run name that
@@ -331,4 +333,89 @@ run.
      - none
      - No leg is longer than half the row, against the full row of t20.
      - Sign-off setup, ``func``, SS.
-
+   * - V1
+     - The AW and W gate's enable mixes ``clk_core`` and ``clk_mem`` state,
+       and its latch might hold a value other than the one that the old
+       multiplexer saw at the same ``clk_mem`` edge.
+     - none
+     - The latch is open while ``clk_mem`` is low and closes at its rising
+       edge. Changes launched between ``clk_mem`` edges settle within one
+       core cycle, as ``take_now`` already assumes. Changes launched at the
+       edge arrive after the latch has closed. The gate therefore holds what
+       the old register input saw at each edge.
+     - ``write_stall``, ``mem_reset``, ``workload``; sign-off setup, ``func``.
+   * - V2
+     - The first beat after a reset or after leaving shift might meet a
+       latch that holds a stale enable, or let an extra edge through.
+     - none
+     - No reset reaches the test enable. On leaving shift it falls while
+       ``clk_tree`` and ``clk_mem`` are low and the latches are open, and on
+       entering shift it rises after the core gate has closed. Only a test
+       enable that arrives late could let one extra edge into a bank, whose
+       content is arbitrary after shift anyway (V4).
+     - ``scan_shift``, ``core_reset``, ``mem_reset``, ``cfg_reset``;
+       ``make scan-broadcast``.
+   * - V3
+     - The gate's clock sits high in the tree, about 190 ps ahead of the
+       ``clk_mem`` registers, so its enable must arrive earlier than a
+       register's data would. Synthesis and placement use ideal clocks and
+       do not see this.
+     - minor
+     - A true single-cycle path, which the constraints time as a clock
+       gating check on ``clk_mem`` and sign-off judges. No exception is
+       needed.
+     - Sign-off setup, ``func``, SS.
+   * - V4
+     - The test enable now crosses the whole row from the clock switch to
+       twelve gates with early clocks, a single-cycle path in ``func``.
+       After the clock tree of the first placement it missed by 70 ps at
+       channel 3.
+     - moderate
+     - A repeater chain by location carries it along the row, kept from
+       repair (Specification, section Clocks and modes).
+     - Runs t30 and t31; sign-off setup, ``func``, SS.
+   * - V5
+     - The gated banks' flops might leave the scan chains or stop shifting.
+     - none
+     - In shift every bank flop is a scan flop clocked through its gate's
+       test enable and stitched into a chain.
+     - ``tests/scan/run.sh --level hte_top`` on the placed netlist;
+       ``scan_shift``.
+   * - V6
+     - A gated clock from a continuous assignment might race the registers
+       on the parent clock in simulation.
+     - none
+     - A gated edge comes before any nonblocking update, and the latch is
+       closed while the clock is high, so both simulators agree with the old
+       design.
+     - The top-level testbench (12 of 12 in Verilator).
+   * - V7
+     - The equivalence check proves the synthesized top equal to the new
+       RTL, but nothing proved the new RTL equal to the old one.
+     - minor
+     - A one-off equivalence run of the old RTL against the new netlist
+       ended undecided (no relation between the registers found in
+       1,248 s). A lockstep bench now runs the write side beside its
+       release 1.1 version on the same inputs and compares every output and
+       bank.
+     - ``make bank-gates`` (``tests/bank_gates``), seen to fail on a low
+       gate enabled by ``wr_valid`` alone.
+   * - V8
+     - The test enable is unknown for the first core cycles after power-up.
+     - none
+     - As for the divider gates. The banks have no reset and are not read
+       before they are loaded.
+     - ``tests/reset_x/run.sh`` on the RTL and the netlist.
+   * - V9
+     - A reset asserted just before a ``clk_mem`` edge while ``take`` is 1
+       can leave ``aw_valid`` and ``w_valid`` disagreeing. This predates the
+       clock gates, which make the AW and W load all or nothing.
+     - minor
+     - Not changed. It is listed as a weakness in the verification plan.
+     - No test.
+   * - V10
+     - The specification and the shift constraints named only the divider
+       gates as passing ``clk_scan``.
+     - minor
+     - Both name the bank gates too.
+     - Specification, section Clocks and modes.
