@@ -645,3 +645,32 @@ the ``clk_core`` ports the top's timing models of run r02 agree with flat
 timing of the same netlists within 1.5 ps for setup and hold, and within
 2.1 ps for clock to output, latest and earliest, once the derate is
 applied.
+
+Run e10 put the engine's crossbar port registers under their pins and on
+an early branch of the tree, so that they launch 5 to 10 ps before the mean
+arrival at SS. On its final database the engine's timing checks pass 51 of
+51. The read-back and sign-off still differ, in both directions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (e10, func, SS)
+     - Read-back
+     - Sign-off
+   * - ``u_bucket_modify.bc_data_q[174]`` to ``bc_out_data[174]``, the
+       worst crossbar output
+     - +12.5 ps
+     - +28.4 ps
+   * - ``bc_out_grant`` to ``u_bucket_modify.bc_data_q[175]``, the
+       engine's worst setup end at sign-off
+     - +19.5 ps
+     - +4.6 ps
+
+The cause is the one above. At an output, sign-off captures at its
+reference register's early edge and credits the clock path that the two
+registers share, while the read-back counts from the mean and credits
+nothing, so it reads 15.9 ps less. At an input, sign-off launches at the
+reference register's late edge, with no common path credited against the
+register that captures, while the read-back launches at the mean, so it
+reads 14.9 ps more. Hold at FF reads +10.9 ps in the read-back and
++8.9 ps at sign-off.

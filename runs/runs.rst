@@ -460,3 +460,14 @@ this file.
      - 0 (router)
      - not counted
      - not counted
+   * - e10
+     - 2026-12-21
+     - hte_engine
+     - final database, GDS, sign-off (FAIL on record alone, before a record run), hand-off read-back
+     - -6.5 (flow, reset arc), +1.4 (flow, crossbar outputs), +4.6 (sign-off), +28.4 (sign-off, crossbar outputs)
+     - -0.01 (flow)
+     - +7.1 (FF, flow), +8.9 (FF, sign-off)
+     - 0
+     - 0 (router), drc passed
+     - 60,703 without fill and taps
+     - 9,540
