@@ -118,9 +118,16 @@ proc tree_cells_below {net} {
   return $found
 }
 
+# Clock gates count as sequential cells but sit high in the tree: a root
+# buffer that drove the channels' bank gates passed for a leaf and clocked an
+# SRAM 280 ps early (run t31).
 proc drives_registers {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] isSequential]} {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {$master ne "NULL" && [$master isSequential] && [$master findMTerm GCLK] eq "NULL"} {
       return 1
     }
   }
