@@ -28,11 +28,12 @@ set clock_layer_low M4
 set extraction_rules $platform/rcx_patterns.rules
 # Sign-off's extraction of t25's routed top read the worst crossbar link
 # 8 ps slower than the stage did (+20.2 ps against +28.2 ps), so the stage
-# aims that much further than t21's +23.0 ps. Hold is repaired to 12 ps,
+# aims that much further than t21's +23.0 ps. Hold is repaired to 14 ps,
 # since sign-off read a broadcast input of the bus register 2 ps worse than
-# the stage's 11 ps (run t28).
+# the stage's 11 ps (run t28), and the west bus register's own shift path
+# at 9.2 ps after a repair to 12 ps (run t32).
 set eco_setup_margin 40
-set eco_hold_margin 12
+set eco_hold_margin 14
 set eco_setup_target 33
 # Sign-off read the hold of the AXI inputs in shift about 7 ps worse than
 # this stage, with the same reference register (run t26), and, once those
@@ -87,6 +88,28 @@ proc worst_slack_of {side} {
 
 load_top_stage route $corners {func shift}
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layer_low-$max_layer
+
+# Memory reset's last synchronizer stage
+# Clocked one tree stage early from the clock stage on, its path to channel
+# 3's write counters still missed setup by 3 ps at sign-off, where the stage
+# read +7 ps (run t34). It takes its clock one more stage earlier, and the
+# router wires the two clock nets again with the repairs.
+set memory_reset_clock [[[ord::get_db_block] findInst $memory_reset_sync] findITerm CLK]
+set memory_reset_net [$memory_reset_clock getNet]
+set memory_reset_upper [[[[$memory_reset_net getFirstOutput] getInst] findITerm A] getNet]
+global_route -start_incremental
+$memory_reset_clock disconnect
+$memory_reset_clock connect $memory_reset_upper
+foreach net [list $memory_reset_net $memory_reset_upper] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $results/eco_drc.rpt -bottom_routing_layer $min_layer \
+  -top_routing_layer $max_layer -verbose 1
+puts "eco: $memory_reset_sync clocked from [$memory_reset_upper getName],\
+  [route_violations eco_drc.rpt] routing violations"
 estimate_parasitics -placement
 read_extracted eco_routed
 write_corner_summary eco_routed $corners

@@ -63,6 +63,7 @@ proc stitch {} {
 place_design $place_density stitch {
   build_test_enables $::scan_enable
   build_engine_reset_chain
+  unbuffer_memory_reset
 }
 
 stage_hook place

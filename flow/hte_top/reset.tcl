@@ -255,3 +255,26 @@ proc build_engine_reset_chain {} {
   }
   puts "reset: [llength $pins] engine rst_n pins on a chain of $index repeaters from [$root getName]"
 }
+
+# Memory reset seen in the core domain
+# Its synchronizer's last stage feeds the move logic of all four channels'
+# write sides. With the buffers of the timing-driven placement, its path to
+# channel 3's write counters ran through 23 stages and missed setup by 13 ps
+# at sign-off (run t32). Its output net and the nets of its inverters lose
+# those buffers after that placement, and repair buffers them anew.
+
+proc unbuffer_memory_reset {} {
+  set flop [[ord::get_db_block] findInst $::memory_reset_sync]
+  if {$flop eq "NULL"} {
+    error "reset: no $::memory_reset_sync"
+  }
+  set output [[$flop findITerm QN] getNet]
+  set removed [unbuffer_net $output]
+  foreach iterm [net_loads $output] {
+    set inst [$iterm getInst]
+    if {[string match INV* [[$inst getMaster] getName]]} {
+      incr removed [unbuffer_net [[$inst findITerm Y] getNet]]
+    }
+  }
+  puts "reset: $removed buffers of placement taken off [$flop getName]"
+}

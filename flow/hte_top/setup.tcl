@@ -78,3 +78,7 @@ set scan_no_chain_end {*first_stage*}
 
 # Placement
 set place_density 0.60
+
+# Last stage of the memory reset's synchronizer in the core domain, which
+# feeds all four channels
+set memory_reset_sync u_clocks.u_mem_reset_core.stages\[4\]\$_DFF_PN0_

@@ -156,6 +156,8 @@ proc add_trunk {prefix net groups bands} {
   return [list $index $repeaters]
 }
 
+# The leaves' own nets stay free, so that hold repair can reach the scan
+# flops' enable pins, which the flow times with scan_en free (run t32).
 # Repair removed the trees' buffers unless they were kept, and kept from the
 # start, they changed the timing-driven placement so much that the crossbar
 # links missed by 190 ps. Built before it and kept after it, their nets
@@ -167,7 +169,7 @@ proc keep_test_enables {with_nets} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match scan_enable_* [$inst getName]] || [string match bypass_* [$inst getName]]} {
       $inst setDoNotTouch 1
-      if {$with_nets} {
+      if {$with_nets && ![string match scan_enable_leaf_* [$inst getName]]} {
         [[$inst findITerm Y] getNet] setDoNotTouch 1
         [[$inst findITerm A] getNet] setDoNotTouch 1
       }
@@ -256,4 +258,52 @@ proc build_test_enables {scan_port} {
   puts "test enables: bypass to [llength $loads] clock gates, $groups groups, $repeaters repeaters\
     ($removed buffers of placement taken out)"
   keep_test_enables 1
+}
+
+# The tree builder moves each clock gate to the middle of its registers, so
+# after it each gate takes the nearest node of the bypass's backbone, and the
+# group buffers of placement go. Left on them, the divider gates' buffer
+# drove 243 um of wire with an edge of 388 ps (run t33).
+proc follow_bypass_gates {} {
+  set block [ord::get_db_block]
+  set nodes {}
+  set groups {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^bypass_\d+$} $name]} {
+      lappend groups $inst
+    } elseif {[regexp {^bypass_} $name]} {
+      lappend nodes [concat [list [[$inst findITerm Y] getNet]] [inst_center $inst]]
+    }
+  }
+  foreach node $nodes {
+    [lindex $node 0] setDoNotTouch 0
+  }
+  set moved 0
+  foreach inst $groups {
+    set output [[$inst findITerm Y] getNet]
+    $inst setDoNotTouch 0
+    $output setDoNotTouch 0
+    foreach iterm [net_loads $output] {
+      lassign [inst_center [$iterm getInst]] x y
+      set best {}
+      foreach node $nodes {
+        lassign $node node_net node_x node_y
+        set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+        if {$best eq {} || $distance < $best} {
+          set best $distance
+          set feed $node_net
+        }
+      }
+      $iterm disconnect
+      $iterm connect $feed
+      incr moved
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  foreach node $nodes {
+    [lindex $node 0] setDoNotTouch 1
+  }
+  puts "test enables: $moved clock gates on the bypass's backbone, [llength $groups] group buffers taken out"
 }
