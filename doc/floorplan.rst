@@ -220,16 +220,18 @@ Utilization
 
 The top's utilization counts its own cells (as scan flops, with the taps)
 and the SRAMs over the core area outside the engines' outlines. At the
-outline goal it is 52.33% of 68,961 um2 at the start of placement (runs t22
-to t24), over the 52% limit, and the floorplan check fails on that item.
-The outline goal and the limit cannot both hold. The goal of 141,300 um2
-was set as the top at 52% from the frozen RTL's synthesis without its taps.
-Counted with its tap and end-cap cells, as the floorplan check counts
-them, the top was already at 52.3% there, and the second bus register adds
-287 flops. For 52% the core outside the engines would need 69,400 um2, an
-outline of about 141,750 um2. We keep the outline goal, which the sign-off
-command judges, and the utilization stays in the pending list with its
-figure.
+outline goal the core outside the engines is 68,961 um2, and the top is at
+51.61% of it at the start of placement (runs t30 and after), under the 52%
+limit.
+
+The goal of 141,300 um2 was set as the top at 52% from the frozen RTL's
+synthesis without its taps. Counted with its tap and end-cap cells, as the
+floorplan check counts them, the top came to 52.33% at the goal's outline
+(runs t22 to t29), and release 1.1 failed the check on that item alone.
+The outline was kept, and the 227 um2 came out of the top's own logic: the
+channels' write banks load through clock gates in place of an enable
+multiplexer on every bit, which removed 503 um2 of synthesized cells
+(Specification, section Area recovery in the top).
 
 Until run t21 the top met the limit easily, at 41.5% of 86,988 um2, because
 its outline was 159,475 um2. Five floorplans of the frozen RTL tried to
