@@ -12,7 +12,7 @@ SIGNOFF_JOBS := 8
 SIGNOFF_FLAGS ?=
 
 .PHONY: all synth floorplan place views clock route final signoff-engine pictures final-pictures check-floorplan check-floorplan-fails \
-  check-runs equivalence ci-flow ci clean-flow hte_engine hte_top FORCE \
+  check-runs equivalence equivalence-top ci-flow ci clean-flow hte_engine hte_top FORCE \
   model bench bench4 check-clocks check-reset-x check-reset-x-netlist check-scan check-vt check-vt-fails readme-picture \
   top-clock top-route top-eco top-final signoff-top check-flat check-flat-fails \
   signoff check-final count-cells count-cells-fails handoff handoff-fails \
@@ -414,8 +414,11 @@ signoff-engine: final
 	signoff run signoff/hte_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/hte_engine
 hte_top: $(BUILD)/hte_top/placed.def
 
-# Equivalence of the engine's last netlist with its RTL
+# Equivalence of the engine's last netlist with its RTL, and of the top's
+# synthesized netlist with its RTL
 equivalence: $(EQUIVALENCE_hte_engine)
+
+equivalence-top: $(EQUIVALENCE_hte_top)
 
 # Logs and reports of both levels' layout runs
 check-runs: place

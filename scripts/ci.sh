@@ -58,7 +58,7 @@ signoff_partial() {
 
 steps=(reference signoff_top_function signoff_engine_function clocks reset_x scan_broadcast scan_broadcast_fails
   bank_gates bank_gates_fails
-  engine_flow engine_early top_synthesis top_early engine_vt vt_check_fails flat_check_fails count_cells_fails)
+  engine_flow engine_early top_synthesis top_equivalence top_early engine_vt vt_check_fails flat_check_fails count_cells_fails)
 
 # testbench on the RTL, with coverage and mutants
 step signoff_top_function signoff_partial "$logs/signoff_top_function" \
@@ -84,14 +84,15 @@ step signoff_engine_function signoff_partial "$logs/signoff_engine_function" \
 
 # Engine flow through global placement, floorplan check and equivalence, then
 # what reads the placed engine: its SLVT share and constraints and taps, and
-# beside these the top's synthesis on the placed engine's views and the top's
-# constraints
+# beside these the top's synthesis on the placed engine's views, its
+# equivalence with the RTL and the top's constraints
 {
   step engine_flow make --no-print-directory ci-flow
   after engine_flow engine_vt python3 scripts/check_vt.py build/hte_engine/placed.def
   after engine_flow engine_early signoff_partial "$logs/engine_early" \
     signoff/hte_engine.toml --early build/hte_engine/placed.def -j "$jobs" --out build/signoff/ci_engine_early &
   after engine_flow top_synthesis make --no-print-directory ENGINE_VIEWS_STAGE=placed build/hte_top/synth.v
+  after top_synthesis top_equivalence make --no-print-directory ENGINE_VIEWS_STAGE=placed equivalence-top &
   after top_synthesis top_early signoff_partial "$logs/top_early" \
     signoff/hte_top.toml --early build/hte_top/synth.v -j "$jobs" --out build/signoff/ci_top_early
   wait
