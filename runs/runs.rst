@@ -471,3 +471,69 @@ this file.
      - 0 (router), drc passed
      - 60,703 without fill and taps
      - 9,540
+   * - t30
+     - 2026-12-21
+     - hte_top
+     - four placements and clock trees, one taken to the final database
+     - -207.7 to +0.4 (placement), -191.2 to -56.0 (clock tree), -58.6 (final, flow)
+     - -79.0 to 0 (placement)
+     - +10.0 (FF, clock tree)
+     - 1,280 tracks, none short
+     - 0 (router)
+     - 30,067 synthesized
+     - 4,944 synthesized, without macros
+   * - t31
+     - 2026-12-21
+     - hte_top
+     - final database
+     - -21.8 (placement), -36.2 (clock tree), -10.8 (final, flow)
+     - -0.03 (placement)
+     - +1.7 (FF, final, flow)
+     - 1,496 tracks, none short
+     - 0 (router)
+     - not counted
+     - not counted
+   * - t32
+     - 2026-12-21
+     - hte_top
+     - final database, sign-off's slack check
+     - -5.6 (final, flow), -13.0 (sign-off)
+     - -0.01 (flow)
+     - +9.2 (FF, sign-off)
+     - 1,382 tracks, none short
+     - 0 (router)
+     - not counted
+     - not counted
+   * - t33
+     - 2026-12-21
+     - hte_top
+     - final database, sign-off's slack check
+     - +0.4 (placement), -4.6 (final, flow), -17.9 (sign-off)
+     - -0.05 (sign-off)
+     - +14.0 (FF, flow), +7.7 (FF, sign-off)
+     - not counted
+     - 0 (router)
+     - not counted
+     - not counted
+   * - t34
+     - 2026-12-21
+     - hte_top
+     - final database, sign-off's slack check
+     - +1.3 (clock tree), +7.1 (final, flow), -3.1 (sign-off)
+     - 0 (flow)
+     - +14.0 (FF, flow), +12.0 (FF, sign-off)
+     - not counted
+     - 0 (router)
+     - not counted
+     - not counted
+   * - t35
+     - 2026-12-21
+     - hte_top
+     - ECO stage again, sign-off's slack check; released as 1.2
+     - +11.8 (final, flow), +2.3 (sign-off)
+     - 0
+     - +14.0 (FF, flow), +10.5 (FF, sign-off)
+     - as t34
+     - 0 (router)
+     - see r03
+     - see r03
