@@ -56,6 +56,14 @@ registers drive only the gates' enable pins. The timer therefore traces the
 divided clocks' latency through clock pins alone, and no combinational
 generated clock is needed at the switch's output.
 
+The channels' write banks sit behind clock gates of their own, two on
+``clk_core`` and one on ``clk_mem`` in each channel. They are not generated
+clocks: the timer carries ``clk_core`` and ``clk_mem`` through them, and
+times each gate's enable and test enable as a clock gating check at the
+gate's own clock pin. That pin sits high in the tree, about 190 ps ahead of
+the bank's registers, so these single-cycle paths have less room than a
+register's data would (Design review, rows V3 and V4).
+
 Modes and case analysis
 -----------------------
 
