@@ -191,13 +191,14 @@ INSERTED = [
     (r"scan_clock_buffer$", "clock tree"),
     (r"\S+_clock_buffer$", "clock tree"),
     (r"\S+_clock_tap$", "clock tree"),
-    (r"reset_(head|local|repeater_\d+)$", "repeaters (reset chain)"),
+    (r"(engine_)?reset_(head|local|repeater_\d+)$", "repeaters (reset chain)"),
+    (r"(scan_enable|bypass)_\S+$", "repeaters (test enables)"),
     (r"FILLER_\S+$", "fill and decap"),
     (r"(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_\S+$", "taps and end caps"),
     (r"remap\d+$", "design logic"),
 ]
 BUFFERING = ("port buffers", "hold buffers", "repeaters (rebuffer)", "repeaters (max_length)",
-             "repeaters (load_slew)", "repeaters (wire)", "repeaters (reset chain)")
+             "repeaters (load_slew)", "repeaters (wire)", "repeaters (reset chain)", "repeaters (test enables)")
 
 
 def kind_of(name, master, design_names, sequential, macros):
@@ -450,7 +451,8 @@ def main():
     placed = sum(count for kind, count in totals.items() if kind not in ("fill and decap", "taps and end caps"))
     rows = []
     order = ["design registers", "design logic", "clock gates", "tie cells", "macros", "port buffers",
-             "repeaters (rebuffer)", "repeaters (max_length)", "repeaters (load_slew)", "repeaters (wire)", "repeaters (reset chain)", "hold buffers",
+             "repeaters (rebuffer)", "repeaters (max_length)", "repeaters (load_slew)", "repeaters (wire)", "repeaters (reset chain)",
+             "repeaters (test enables)", "hold buffers",
              "clock tree", "taps and end caps", "fill and decap"]
     for kind in order:
         if kind not in totals:
