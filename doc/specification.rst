@@ -206,14 +206,15 @@ from now on.
 Level               Requirements  Synthesized  Placed, taps and fill
                                                aside
 ==================  ============  ===========  ========================
-Engine              26,000        51,734       59,535 (run e09)
-Top's own cells     14,000        34,430       94,908 (run t25)
-In all              118,000       241,366      333,048
+Engine              26,000        51,734       60,703 (run e10)
+Top's own cells     14,000        30,067       96,489 (run t35)
+In all              118,000       237,003      339,301
 ==================  ============  ===========  ========================
 
-The synthesized counts are those of the flow in run t22, with
-``REMOTE_DEPTH`` at 4. The top's counts leave out its 20 macros (four
-engines and 16 SRAMs).
+The synthesized counts are those of the flow, the engine's in run t22
+with ``REMOTE_DEPTH`` at 4, and the top's in run t30 with the clock-gated
+write banks. The top's counts leave out its 20 macros (four engines and 16
+SRAMs).
 
 Most of the difference is in the registers, because in ASAP7 a register
 bit takes about three cells. The kit's flip-flop has only an inverted output, so each register that keeps
@@ -221,9 +222,11 @@ its polarity adds an inverter, and the kit has no flip-flop with an enable,
 so each register with an enable adds a multiplexer gate before its data
 input. In the engine, the 13,470 registers with their 12,912 inverters and
 12,451 enable multiplexers are 38,833 of the 51,734 cells (75%). In the top
-the 11,967 registers with theirs are 25,146 of the 34,430 cells (73%). The
-other logic, 12,901 cells in the engine and 9,284 in the top, is half the
-engine's estimate and two thirds of the top's.
+the 11,967 registers with their 8,152 inverters and 660 enable multiplexers
+are 20,779 of the 30,067 cells (69%), since the write banks load through
+clock gates (section Area recovery in the top). The other logic, 12,901
+cells in the engine and 9,288 in the top, is half the engine's estimate and
+two thirds of the top's.
 
 The first synthesis of the engine, with the planned ``REMOTE_DEPTH`` of 8,
 gave 58,524 cells and 15,645 registers. Each remote-update queue entry
@@ -378,36 +381,39 @@ skew target). The bank registers exchange data across ``clk_core`` and
 Top layout by kind
 ~~~~~~~~~~~~~~~~~~
 
-The routed top holds nearly three times its synthesized cells. Release
-run r02 counts them on the layout of t25 by the need that placed them
+The routed top holds about three times its synthesized cells. Run t35,
+the layout of release 1.2, counts them by the need that placed them
 (``make count-cells``), with the repeaters by bus and the hold buffers by
 endpoint.
 
 ==========================================  ========
 Kind                                        Cells
 ==========================================  ========
-design cells, with the 20 macros            35,616
-port buffers                                1,873
-repeaters of setup repair                   30,099
-repeaters for wire length                   4,905
-repeaters for slew and load                 2,416
-repeaters of the reset chain                6
-hold buffers                                19,403
-clock tree                                  590
-placed, taps and fill aside                 94,908
+design cells, with the 20 macros            30,708
+port buffers                                1,721
+repeaters of setup repair                   26,820
+repeaters for wire length                   4,618
+repeaters for slew and load                 2,671
+repeaters of the reset chains               11
+repeaters of the test enables               446
+hold buffers                                28,759
+clock tree                                  735
+placed, taps and fill aside                 96,489
 taps and end caps                           13,974
-fill and decap                              126,200
+fill and decap                              116,376
 ==========================================  ========
 
 Port buffers answer sign-off's rule that no port meets logic without a
 buffer. The repeaters carry the long buses across the die: the links between
 each engine and its channel, the broadcast to all four engines, the crossbar
-links and the AXI registers. Hold buffers sit at the SRAMs' inputs (5,948),
-at the scan inputs of the chains (5,629), at the AXI input registers
-(4,634), which take data from ports with no outside delay while their clock
-comes through the whole tree, and at other endpoints (3,192). With the AXI
-registers beside their pins in the SRAM band's free columns, their hold
-buffers are half of t14's 10,050.
+links and the AXI registers. The test enables' repeaters are the trees of
+``scan_en`` and of the clock gates' bypass, which the flow builds by
+location. Hold buffers sit at the SRAMs' inputs (7,216), at the AXI input
+registers (7,125), which take data from ports with no outside delay while
+their clock comes through the whole tree, at the scan inputs of the chains
+(6,145), at output ports (3,622) and at other endpoints (4,651). That is
+9,356 more than on t25's layout. The ECO stage now repairs hold to 14 ps,
+where t25's repaired it to 10 ps.
 
 
 RTL freeze
