@@ -207,13 +207,13 @@ Level               Requirements  Synthesized  Placed, taps and fill
                                                aside
 ==================  ============  ===========  ========================
 Engine              26,000        51,734       60,703 (run e10)
-Top's own cells     14,000        30,067       96,489 (run t35)
-In all              118,000       237,003      339,301
+Top's own cells     14,000        30,055       96,489 (run t35)
+In all              118,000       236,991      339,301
 ==================  ============  ===========  ========================
 
 The synthesized counts are those of the flow, the engine's in run t22
-with ``REMOTE_DEPTH`` at 4, and the top's in run t30 with the clock-gated
-write banks. The top's counts leave out its 20 macros (four engines and 16
+with ``REMOTE_DEPTH`` at 4, and the top's in run t35 with the clock-gated
+write banks and the engine views of e10. The top's counts leave out its 20 macros (four engines and 16
 SRAMs).
 
 Most of the difference is in the registers, because in ASAP7 a register
@@ -222,10 +222,10 @@ its polarity adds an inverter, and the kit has no flip-flop with an enable,
 so each register with an enable adds a multiplexer gate before its data
 input. In the engine, the 13,470 registers with their 12,912 inverters and
 12,451 enable multiplexers are 38,833 of the 51,734 cells (75%). In the top
-the 11,967 registers with their 8,152 inverters and 660 enable multiplexers
-are 20,779 of the 30,067 cells (69%), since the write banks load through
+the 11,967 registers with their 8,141 inverters and 667 enable multiplexers
+are 20,775 of the 30,055 cells (69%), since the write banks load through
 clock gates (section Area recovery in the top). The other logic, 12,901
-cells in the engine and 9,288 in the top, is half the engine's estimate and
+cells in the engine and 9,280 in the top, is half the engine's estimate and
 two thirds of the top's.
 
 The first synthesis of the engine, with the planned ``REMOTE_DEPTH`` of 8,
@@ -293,15 +293,15 @@ the SRAMs' wrappers, the read error bits and the response registers.
 Unit                  Registers  Inverters   Enable        Other   Cells   Area (um2)
                                              multiplexers  logic
 ====================  =========  ==========  ============  ======  ======  ==========
-channels, AXI read    2,440      2,412       283           1,689   6,824   1,037
-channels, AXI write   4,448      4,368       13            920     9,749   1,590
-channels, FIFO logic  3,944      1,079       318           5,178   10,519  1,772
-crossbar              699        131         72            2,288   3,190   486
-register port         394        396         109           112     1,011   157
+channels, AXI read    2,440      2,409       282           1,584   6,715   1,028
+channels, AXI write   4,448      4,375       8             949     9,780   1,594
+channels, FIFO logic  3,944      1,083       321           5,193   10,541  1,774
+crossbar              699        129         73            2,296   3,197   486
+register port         394        394         109           115     1,012   158
 clocks and resets     38         38          3             21      100     17
-top level             4          4           0             74      82      7
-all, units apart      11,967     8,428       798           10,282  31,475  5,067
-all, flow (flat)      11,967     8,152       660           9,288   30,067  4,944
+top level             4          4           0             75      83      7
+all, units apart      11,967     8,432       796           10,233  31,428  5,064
+all, flow (flat)      11,967     8,141       667           9,280   30,055  4,944
 ====================  =========  ==========  ============  ======  ======  ==========
 
 .. cell-table hte_top end
@@ -352,8 +352,9 @@ all                    4,296         12                498.0
 
 That is 0.72% of the core outside the engines, which brings the top to
 about 51.6%. The measured result is close to the plan. The flat synthesis
-lost 4,363 cells and 503 um2, and the floorplan check reads 51.61% at the
-start of placement (run t30).
+lost 4,363 cells and 503 um2 on the engine views of e09 (run t30), and
+4,375 cells and 503 um2 on those of e10 (run t35). The floorplan check reads
+51.61% at the start of placement in both.
 
 Other candidates were weighed and left:
 
