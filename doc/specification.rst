@@ -446,3 +446,18 @@ place of an enable multiplexer on every bit (section Area recovery in the
 top). The banks load the same values in the same cycles, the equivalence
 check proves the synthesized top equal to the RTL, and the top's testbench
 passes unchanged.
+
+The fourth change is for the top's setup margin. On the clock-gated top,
+sign-off's slack check read the memory reset into channel 3's write
+counters as the worst end in four layouts, at +2.3 ps at best against the
++23.0 ps of run t21 (runs t32 to t35): the path from the memory reset's
+synchronizer through ``take`` ran down the carry chain of the open-write
+count before it reached ``drop_count``. Each channel's write side now forms
+both neighbours of its two counts, one up and one down, from the count
+register alone, and the late events (``take`` and ``accept`` for the open
+writes, the second beat and ``acknowledge`` for the owed answers) only
+choose among them. The counts and every register are unchanged, so the
+write side of the RTL before and after was proved equal by a structural
+equivalence check with the same registers paired by name (run t36), and
+the lockstep bench of the write side, which runs against release 1.1's
+arithmetic counts, passes and fails on either count's steps swapped.

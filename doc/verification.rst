@@ -575,6 +575,14 @@ with ``BANK_FAULT=low_gate_no_latch`` (the low gate as a plain AND of clock
 and enable) all five failed on ``low_clk rose without clk_tree`` or
 ``low_clk fell without clk_tree`` within the first 10 ns.
 
+The bench's reference keeps release 1.1's arithmetic counts, so it also
+judges the write side's counts formed by choosing a neighbour (RTL freeze,
+fourth change). On the branch of run t36 the bench passed with the same
+figures as in the table above, and failed all five runs with
+``BANK_FAULT=open_steps_swapped`` (the open-write count's up and down steps
+swapped) and with ``BANK_FAULT=owed_steps_swapped`` (the same for the owed
+answers), each on ``control outputs differ``.
+
 The bench judges the RTL, with zero delays and the kit cell's model. It
 does not cover the netlist, the content that scan chains would shift into
 the banks, or the other modules of the channel.

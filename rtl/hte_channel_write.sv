@@ -61,6 +61,8 @@ module hte_channel_write
   logic                  flush_answer;
   logic [COUNT_BITS-1:0] flush_count;
   logic [COUNT_BITS-1:0] owed;
+  logic [COUNT_BITS-1:0] owed_up;
+  logic [COUNT_BITS-1:0] owed_down;
   logic [COUNT_BITS-1:0] owed_next;
 
   // gated clocks of the register banks
@@ -73,6 +75,8 @@ module hte_channel_write
   logic                  b_valid;
   logic                  b_error;
   logic [COUNT_BITS-1:0] open_count;
+  logic [COUNT_BITS-1:0] open_up;
+  logic [COUNT_BITS-1:0] open_down;
   logic [COUNT_BITS-1:0] open_next;
   logic [COUNT_BITS-1:0] drop_count;
 
@@ -122,7 +126,13 @@ module hte_channel_write
   assign flushing = mem_reset_core || flush_count != '0;
   assign flush_answer = first_half && flush_count != '0;
   assign acknowledge = flush_answer || (first_half && !flushing && b_valid);
-  assign owed_next = owed + COUNT_BITS'(second_beat) - COUNT_BITS'(acknowledge);
+
+  // The counts step by one at most, so both neighbours are formed from the
+  // register alone and the late events (the memory reset through
+  // acknowledge and take) only select among them, after the carry chains.
+  assign owed_up   = owed + 1'b1;
+  assign owed_down = owed - 1'b1;
+  assign owed_next = second_beat == acknowledge ? owed : second_beat ? owed_up : owed_down;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -166,7 +176,9 @@ module hte_channel_write
   end
 
   assign accept = bvalid;
-  assign open_next = open_count + COUNT_BITS'(take) - COUNT_BITS'(accept);
+  assign open_up   = open_count + 1'b1;
+  assign open_down = open_count - 1'b1;
+  assign open_next = take == accept ? open_count : take ? open_up : open_down;
 
   always_ff @(posedge clk_mem) begin
     if (!mem_rst_n) begin

@@ -18,6 +18,10 @@ case $fault in
     edit="/hte_clock_gate u_word_gate/,/);/s/\.test_enable (test_enable)/.test_enable (1'b1)/" ;;
   low_gate_no_latch)
     edit='/hte_clock_gate u_low_gate/,/);/c\  assign low_clk = clk \& (first_beat | test_enable);' ;;
+  open_steps_swapped)
+    edit='s/take ? open_up : open_down;/take ? open_down : open_up;/' ;;
+  owed_steps_swapped)
+    edit='s/second_beat ? owed_up : owed_down;/second_beat ? owed_down : owed_up;/' ;;
   *)
     echo "FAIL unknown fault $fault"
     exit 2 ;;
