@@ -73,7 +73,7 @@ hte_top_BLACKBOXES := hte_engine
 hte_top_MACRO_LEFS := $(SRAM_LEFS) $(BUILD)/hte_engine/hte_engine.lef
 hte_top_MACRO_LIBS := $(SRAM_LIBS) $(BUILD)/hte_engine/hte_engine_slow.lib
 hte_top_VIEWS := $(ENGINE_VIEWS)
-hte_top_PLACE_SCRIPTS := flow/hte_top/reset.tcl flow/hte_top/crossbar_registers.tcl flow/hte_top/test_enables.tcl
+hte_top_PLACE_SCRIPTS := flow/hte_top/reset.tcl flow/hte_top/crossbar_registers.tcl flow/hte_top/config_stages.tcl flow/hte_top/test_enables.tcl
 
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 

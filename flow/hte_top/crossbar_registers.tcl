@@ -66,17 +66,26 @@ proc free_runs {x0 y0 x1 y1} {
 # share of them
 proc place_register_block {pattern x y width share} {
   set block [ord::get_db_block]
-  set registers {}
-  set area 0
+  set insts {}
   foreach inst [$block getInsts] {
     if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
-      lappend registers [list [$inst getName] $inst]
-      set master [$inst getMaster]
-      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+      lappend insts $inst
     }
   }
-  if {![llength $registers]} {
+  if {![llength $insts]} {
     error "crossbar registers: no register matches $pattern"
+  }
+  place_registers $pattern $insts $x $y $width $share
+}
+
+# The same for a list of instances, named by a label in the messages
+proc place_registers {pattern insts x y width share} {
+  set registers {}
+  set area 0
+  foreach inst $insts {
+    lappend registers [list [$inst getName] $inst]
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
   set x0 [expr {$x - [dbu $width] / 2}]
   set x1 [expr {$x + [dbu $width] / 2}]
@@ -117,7 +126,7 @@ proc place_register_block {pattern x y width share} {
     $inst setPlacementStatus FIRM
     set cursor [expr {$cursor + int(ceil(double($cell_width) / $share / $step)) * $step}]
   }
-  puts [format "crossbar registers: %d of %s placed from (%.2f, %.2f), %.1f um wide, %d rows" [llength $registers] \
+  puts [format "placed registers: %d of %s placed from (%.2f, %.2f), %.1f um wide, %d rows" [llength $registers] \
     $pattern [microns $x0] [microns $y] $width [expr {$row + 1}]]
 }
 

@@ -9,6 +9,7 @@ source $here/setup.tcl
 load_stage floorplan
 source $here/reset.tcl
 source $here/crossbar_registers.tcl
+source $here/config_stages.tcl
 source $here/test_enables.tcl
 
 # Chain i runs from scan_in[i] through a share of the top's flops into
