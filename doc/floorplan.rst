@@ -221,8 +221,9 @@ Utilization
 The top's utilization counts its own cells (as scan flops, with the taps)
 and the SRAMs over the core area outside the engines' outlines. At the
 outline goal the core outside the engines is 68,961 um2, and the top is at
-51.61% of it at the start of placement (runs t30 and after), under the 52%
-limit.
+51.61% of it at the start of placement (runs t30 to t35) and 51.57% with
+the write side's counts of the RTL freeze's fourth change (runs t36 and
+t37), under the 52% limit.
 
 The goal of 141,300 um2 was set as the top at 52% from the frozen RTL's
 synthesis without its taps. Counted with its tap and end-cap cells, as the

@@ -529,11 +529,33 @@ this file.
    * - t35
      - 2026-12-21
      - hte_top
-     - ECO stage again, sign-off's slack check; released as 1.2
+     - ECO stage again, sign-off's slack check
      - +11.8 (final, flow), +2.3 (sign-off)
      - 0
      - +14.0 (FF, flow), +10.5 (FF, sign-off)
      - as t34
      - 0 (router)
-     - see r03
-     - see r03
+     - not counted
+     - not counted
+   * - t36
+     - 2026-12-22
+     - hte_top
+     - final database (flow only)
+     - -94.4 (placement), -31.3 (clock tree), +3.8 (final, flow)
+     - 0 (flow)
+     - +14.0 (FF, flow)
+     - 1,376 tracks, none short
+     - 0 (router)
+     - not counted
+     - not counted
+   * - t37
+     - 2026-12-22
+     - hte_top
+     - final database, sign-off's slack check; released as 1.2
+     - -29.1 (placement), +39.6 (clock tree), +30.4 (final, flow), +26.3 (sign-off)
+     - 0
+     - +14.0 (FF, flow), +10.1 (FF, sign-off)
+     - 1,195 tracks, none short
+     - 0 (router)
+     - see r04
+     - see r04
