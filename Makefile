@@ -16,7 +16,8 @@ SIGNOFF_FLAGS ?=
   model bench bench4 check-clocks check-reset-x check-reset-x-netlist check-scan check-vt check-vt-fails readme-picture \
   top-clock top-route top-eco top-final signoff-top check-flat check-flat-fails \
   signoff check-final count-cells count-cells-fails handoff handoff-fails \
-  cell-tables cell-tables-fails scan-broadcast scan-broadcast-fails bank-gates bank-gates-fails
+  cell-tables cell-tables-fails scan-broadcast scan-broadcast-fails bank-gates bank-gates-fails \
+  memory-reset memory-reset-fails
 all: place pictures check-floorplan
 
 -include tools/sim.mk
@@ -516,6 +517,35 @@ bank-gates-fails:
 	  grep -q '^ERROR' $$log || { echo "no comparison failed in $$log"; exit 1; }; \
 	done
 	@echo "the bank gates bench failed all five runs on the fault $(BANK_FAULT), each on its own comparison"
+
+# A memory reset while every channel owes writes an acknowledgement, then
+# traffic after it
+memory-reset:
+	tests/memory_reset/run.sh $(BUILD)/memory_reset
+
+# The bench must fail both runs, on its own checks, on a copy of the RTL with
+# a fault in the write side's flush of owed writes. The default fault inverts
+# bit 6 of the owed count's down step. The RTL's assertions are off in these
+# runs, since an owner's assertion on a stray acknowledgement would otherwise
+# end the run before the bench's checks see its effect at the ports.
+RESET_FAULT ?= owed_down_bit6
+RESET_FAULT_DIR := $(BUILD)/memory_reset_fault
+memory-reset-fails:
+	@tests/memory_reset/plant_fault.sh $(RESET_FAULT) $(RESET_FAULT_DIR)
+	@if BENCH_ASSERT=0 RTL_ROOT=$(abspath $(RESET_FAULT_DIR)) tests/memory_reset/run.sh $(RESET_FAULT_DIR)/bench \
+	    > $(RESET_FAULT_DIR)/run.txt 2>&1; then \
+	  cat $(RESET_FAULT_DIR)/run.txt; echo "the memory reset bench passed the fault $(RESET_FAULT)"; exit 1; \
+	fi
+	@cat $(RESET_FAULT_DIR)/run.txt
+	@! grep -q -e '^PASS' -e '^FAIL build' $(RESET_FAULT_DIR)/run.txt \
+	  || { echo "the memory reset bench did not fail every run on the fault $(RESET_FAULT)"; exit 1; }
+	@test $$(grep -c '^FAIL +seed' $(RESET_FAULT_DIR)/run.txt) -eq 2 \
+	  || { echo "the memory reset bench did not fail both runs on the fault $(RESET_FAULT)"; exit 1; }
+	@for log in $(RESET_FAULT_DIR)/bench/seed_*.log; do \
+	  grep -v '^- ' $$log | tail -n 1 | grep -q '^BENCH FAIL: cycle' && grep -q '^ERROR cycle' $$log \
+	    || { echo "no check of the bench failed in $$log"; exit 1; }; \
+	done
+	@echo "the memory reset bench failed both runs on the fault $(RESET_FAULT), each on its own check"
 
 check-reset-x-netlist: $(BUILD)/hte_top/placed.def $(BUILD)/hte_engine/placed.def
 	tests/reset_x/run.sh --netlist $(BUILD)/hte_top/placed.v --engine $(BUILD)/hte_engine/placed.v
