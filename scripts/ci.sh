@@ -57,7 +57,7 @@ signoff_partial() {
 }
 
 steps=(reference signoff_top_function signoff_engine_function clocks reset_x scan_broadcast scan_broadcast_fails
-  bank_gates bank_gates_fails
+  memory_reset memory_reset_fails bank_gates bank_gates_fails
   engine_flow engine_early top_synthesis top_equivalence top_early engine_vt vt_check_fails flat_check_fails count_cells_fails)
 
 # testbench on the RTL, with coverage and mutants
@@ -67,14 +67,16 @@ step signoff_engine_function signoff_partial "$logs/signoff_engine_function" \
   signoff/hte_engine.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_engine_function &
 
 # reference model, clocks and reset behaviour in four states, scan shift in a
-# broadcast, the write banks' gates against their enables, own checks on bad
-# input
+# broadcast, a memory reset with writes owed, the write banks' gates against
+# their enables, own checks on bad input
 {
   step reference python3 tests/test_reference.py
   step clocks tests/clocks/run.sh
   step reset_x tests/reset_x/run.sh
   step scan_broadcast make --no-print-directory scan-broadcast
   step scan_broadcast_fails make --no-print-directory scan-broadcast-fails
+  step memory_reset make --no-print-directory memory-reset
+  step memory_reset_fails make --no-print-directory memory-reset-fails
   step bank_gates make --no-print-directory bank-gates
   step bank_gates_fails make --no-print-directory bank-gates-fails
   step vt_check_fails make --no-print-directory check-vt-fails

@@ -228,6 +228,8 @@ Other targets:
 | `make scan-broadcast-fails` | that bench failing on a copy of the RTL with a planted fault (`SCAN_FAULT=NAME` picks one of `tests/scan_broadcast/plant_fault.sh`) |
 | `make bank-gates` | the bench that runs the channel write side's gated banks in lockstep with its release 1.1 enable multiplexers, on the RTL, in two and four states |
 | `make bank-gates-fails` | that bench failing on a copy of the RTL with a planted fault in the write side (`BANK_FAULT=NAME` picks one of `tests/bank_gates/plant_fault.sh`) |
+| `make memory-reset` | the bench that resets the memory side while every channel owes writes an acknowledgement, on the RTL, then checks the traffic after it |
+| `make memory-reset-fails` | that bench failing on a copy of the RTL with a planted fault in the flush of owed writes (`RESET_FAULT=NAME` picks one of `tests/memory_reset/plant_fault.sh`) |
 | `make count-cells` | the routed top's cells by kind, with repeaters by bus and hold buffers by endpoint (`CELLS_RUN=NAME` titles the table) |
 | `make cell-tables` | the specification's per-unit cell tables rebuilt from synthesis with modules apart and compared with the specification (`UPDATE=1` writes them); `make cell-tables-fails` shows the comparison failing |
 
