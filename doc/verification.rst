@@ -587,6 +587,150 @@ The bench judges the RTL, with zero delays and the kit cell's model. It
 does not cover the netlist, the content that scan chains would shift into
 the banks, or the other modules of the channel.
 
+Memory reset with writes owed
+-----------------------------
+
+No run of the testbench has a write still owed an acknowledgement when a
+memory reset comes: ``mem_reset`` resets the memory side in traffic, but
+every B response has come back by then. So the write side's flush of owed
+writes, which answers each of them with the error bit, one per ``clk_mem``
+cycle, went unjudged, and a mutant that inverts bit 6 of the owed count's
+down step survived the top's mutant check.
+
+``hte_memory_reset_tb`` (``tests/memory_reset``) is a bench of the top that
+drives and watches its ports only. It makes its own copies of the divided
+clocks, answers each AXI channel from a memory of its own in 6 ``clk_mem``
+cycles, and can hold every B response. A write takes effect with its B
+response, and the memory controller's reset loses the writes it has not
+answered. A run has three rounds, each of them as follows.
+
+#. Updates offered one at a time, each answered by all four replicas
+   before the next.
+#. With B held on every channel, 6 to 16 updates for each owner, each to a
+   free bucket and each one that writes, offered from all four engines. The
+   bench waits until every write of every one has been taken on all four
+   AW and W ports, so each channel owes 24 to 64 writes.
+#. ``rst_mem_n`` alone, for 8 to 40 ``clk_mem`` cycles, with the core
+   running and B no longer held (interface document, section Resets). The
+   host offers nothing during the reset and resumes traffic (50% updates)
+   in the cycle after it.
+#. 1,200 cycles of traffic, then a quiesce.
+
+Rounds 0 and 1 start from write-side counts of zero, at power-up and after
+a core reset alone with nothing open, have one and two updates in the first
+step, and have the same reset, asserted and released 0.3 core periods after
+a ``clk_mem`` edge. A wrong down step of the owed count shows only when the
+count has stepped down an odd number of times by the end of the reset, and
+the two rounds differ in that parity whatever the flush answers during the
+reset, so one of them has it. Round 2 follows 800 cycles of random traffic,
+fills every owner with 16 held updates, so each channel owes 64 writes, and
+asserts and releases the reset at a random time in a core cycle.
+
+The bench checks the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Check
+     - When
+   * - Every channel owes exactly the held updates' writes when the reset
+       asserts (AW and W taken, no B)
+     - each round, a check of the bench's own setup
+   * - ``arvalid``, ``awvalid``, ``wvalid``, ``rready`` and ``bready`` are 0
+     - 10 ps after ``rst_mem_n`` falls, and at every core edge while it is 0
+   * - ``rready`` and ``bready`` are 1
+     - every core edge from four ``clk_mem`` cycles after each reset
+   * - Every held update ends with one result, status ERROR, value 0, with
+       its tag and key
+     - within 6,000 cycles of the reset
+   * - ``STATUS`` reads 0xF2 (``MEM_RESET`` and every ``STALE``), and 0 once
+       cleared
+     - 20 cycles after the last held update's result
+   * - Status, value, tag and key of every other result, against the bench's
+       table; a result for a query that is not open fails
+     - from the end of the power-up resets
+   * - Every read is of a bucket that an open query needs; every write is the
+       write of an open update, with its data, once on each channel, so a
+       lost write sent again fails
+     - as above
+   * - An update's result leaves after all four B responses of its write
+     - as above
+   * - Every replica holds the bench's table, and ``STATUS`` reads 0
+     - after each round's traffic
+   * - Watchdog: no query open for 4,000 cycles, no wait of the bench longer
+       than 6,000, and a limit of 120,000 cycles on the run
+     - always
+
+``make memory-reset`` builds the bench with Verilator (``--assert``, so the
+RTL's own checks judge too) and runs it with seeds 1 and 2. On commit
+930e54f the build took about 27 s and each run under 1 s (0.25 s of
+simulation), and both passed. The sign-off command runs it as an extra bench
+of the top (``signoff/hte_top.toml``). With it the coverage check reached
+100% of lines (859 of 859) and of branches (352 of 352), the flush branch
+of ``hte_channel_write`` included, in a run of the design, bench and
+coverage checks on commit fc0d092.
+
+====  ==========================  =====================  =======  =====  =====  ======  ======
+Seed  Held updates (rounds 0-2)   Reset (clk_mem)        Results  ERROR  Reads  Writes  Cycles
+====  ==========================  =====================  =======  =====  =====  ======  ======
+1     28, 32, 64                  10, 10, 8              2,014    124    2,014  3,948   10,417
+2     32, 32, 64                  8, 8, 34               1,930    128    1,930  3,900   10,325
+====  ==========================  =====================  =======  =====  =====  ======  ======
+
+In every round each channel owed more writes than the reset lasted
+``clk_mem`` cycles, so the flush went on past the end of the reset, and the
+held updates' ERROR results all left within 51 to 126 cycles of the
+release.
+
+``make memory-reset-fails`` copies the RTL to ``build/memory_reset_fault``
+with one fault planted in ``hte_channel_write``
+(``tests/memory_reset/plant_fault.sh``) and passes only when both runs fail
+on a check of the bench. The RTL's assertions are off in these runs: with
+them on, an owner's assertion in ``hte_inflight_table`` stops the run on the
+first stray acknowledgement, before its effect reaches a port. On commit
+930e54f:
+
+- ``owed_down_bit6`` (the default; bit 6 of ``owed - 1`` inverted in every
+  channel, the mutant above) failed both runs in round 0, seed 1 with
+  ``ERROR cycle 1872: engine 2 query op 1 key e895c70046f8b284: status 3
+  value 00000000000000, expected status 0 value b1a0f1e2888c69``, followed
+  by the result leaving before all four replicas had acknowledged its write.
+  The flush runs 64 answers long, and the extra answers, with the error bit,
+  are taken as the answers of the first writes after the reset. On a copy of
+  the bench with one and two updates swapped between rounds 0 and 1, round 0
+  passed and round 1 failed in both runs, as the parity argument above
+  expects.
+- ``flush_count_held`` (the flush count no longer steps down after the
+  reset, so the flush never ends) failed both runs at the same cycles and
+  with the same messages.
+- ``flush_error_dropped`` (flush answers without the error bit) failed both
+  runs on the held updates, seed 1 with ``engine 2 update owed at the memory
+  reset, op 1 key 9d112fa0cdc565f0: status 0 value 03dbf477c2b05f, expected
+  status 3 value 00000000000000``.
+
+The interface document does not give every part of the outcome, and the
+bench checks only what it gives. It says that every update waiting on a
+channel when the reset began finishes with ERROR, but not what waiting on a
+channel covers: an update between its read and its writes, or one whose
+writes some replicas have answered, is not placed. The bench therefore holds
+updates only once all their writes have been taken on all four channels,
+and holds every channel's B responses. Nor does it say what becomes of a
+write that reaches a channel during the reset (it says so for reads), so the
+bench offers no query during the reset. It gives no bound on when the ERROR
+results or the ``STATUS`` bits come after the reset, so the bench allows
+6,000 cycles. What the replicas hold after the reset depends on the memory
+controller, which the document leaves open; the bench's memory loses every
+write that it has not answered. The owed writes' error answers themselves
+are not seen at the ports, so "each answered once" is judged as one ERROR
+result per held update and no other result, and an extra answer shows only
+when it lands on a later write.
+
+The bench does not cover a reset with some replicas' B responses given and
+others owed, B responses with an error bit, queries offered during the
+reset, a memory reset together with a core reset or in scan shift, or the
+netlist. It judges the RTL with zero delays.
+
 Coverage and mutants
 --------------------
 
@@ -608,7 +752,10 @@ same 50 mutants as t14. The engine's figures come from its full sign-off in
 run e07, repeated with the same figures on the present testbench in the same
 ``make signoff`` as t21. The two
 lines and the branch left at the top are the flush answer of a write
-channel (``hte_channel_write``, lines 121 and 122), which no run reaches.
+channel (``hte_channel_write``, lines 121 and 122), which no run reaches. The
+bench of a memory reset with writes owed (section Memory reset with writes
+owed) reaches them as an extra bench of the top, which a release run does
+not count.
 
 At the top the turnovers of ``update_heavy`` catch an inverted allocation
 of entry 12 in the owner's age order, which survived when the top caught 28
