@@ -611,7 +611,7 @@ answered. A run has three rounds, each of them as follows.
    bench waits until every write of every one has been taken on all four
    AW and W ports, so each channel owes 24 to 64 writes.
 #. ``rst_mem_n`` alone, for 8 to 40 ``clk_mem`` cycles, with the core
-   running and B no longer held (interface document, section Resets). The
+   running and B no longer held (Godwit-HTE interface, section Resets). The
    host offers nothing during the reset and resumes traffic (50% updates)
    in the cycle after it.
 #. 1,200 cycles of traffic, then a quiesce.
