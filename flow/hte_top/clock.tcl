@@ -48,19 +48,6 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
 attach_sram_clocks $detached $clock_buffer $sram_clock_pin
 follow_bypass_gates
 
-# Memory reset's last synchronizer stage
-# It ended on one of the latest leaves of the tree, 86 ps after channel 3's
-# write counters, and its path there missed setup by 18 ps at sign-off (run
-# t33). It takes its clock from the input net of its leaf buffer instead,
-# one stage earlier. Its own input comes straight from the stage before it,
-# with most of a cycle to spare.
-set memory_reset_clock [[[ord::get_db_block] findInst $memory_reset_sync] findITerm CLK]
-set memory_reset_leaf [[$memory_reset_clock getNet] getFirstOutput]
-set memory_reset_upper [[[$memory_reset_leaf getInst] findITerm A] getNet]
-$memory_reset_clock disconnect
-$memory_reset_clock connect $memory_reset_upper
-puts "clock: $memory_reset_sync clocked from [$memory_reset_upper getName], ahead of [[$memory_reset_leaf getInst] getName]"
-
 # Scan side of the clock switch
 # The tree leaves the scan clock gate alone, since it is held still in
 # functional mode, and its small cell drove the wire to the switch's OR cell

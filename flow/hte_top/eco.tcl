@@ -89,27 +89,6 @@ proc worst_slack_of {side} {
 load_top_stage route $corners {func shift}
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_layer_low-$max_layer
 
-# Memory reset's last synchronizer stage
-# Clocked one tree stage early from the clock stage on, its path to channel
-# 3's write counters still missed setup by 3 ps at sign-off, where the stage
-# read +7 ps (run t34). It takes its clock one more stage earlier, and the
-# router wires the two clock nets again with the repairs.
-set memory_reset_clock [[[ord::get_db_block] findInst $memory_reset_sync] findITerm CLK]
-set memory_reset_net [$memory_reset_clock getNet]
-set memory_reset_upper [[[[$memory_reset_net getFirstOutput] getInst] findITerm A] getNet]
-global_route -start_incremental
-$memory_reset_clock disconnect
-$memory_reset_clock connect $memory_reset_upper
-foreach net [list $memory_reset_net $memory_reset_upper] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $results/eco_drc.rpt -bottom_routing_layer $min_layer \
-  -top_routing_layer $max_layer -verbose 1
-puts "eco: $memory_reset_sync clocked from [$memory_reset_upper getName],\
-  [route_violations eco_drc.rpt] routing violations"
 estimate_parasitics -placement
 read_extracted eco_routed
 write_corner_summary eco_routed $corners
