@@ -381,6 +381,31 @@ tree balances each gate's branch with the rest of its clock (one tree, no
 skew target). The bank registers exchange data across ``clk_core`` and
 ``clk_mem`` as before, now with one gate on each side.
 
+On release 1.2's layout (run t37) the project's flat timing check of release
+run r04 reads, at SS:
+
+======================================  ==========  ==========  ===========
+Figure                                  r02 (t25)   r04 (t37)   Limit
+======================================  ==========  ==========  ===========
+``clk_mem`` skew                        42.7 ps     37.0 ps     100 ps
+``clk_mem`` latest register             518.0 ps    553.1 ps    700 ps
+Crossing skew, ``clk_core`` and         77.8 ps     56.7 ps     80 ps
+``clk_mem``
+Power in the workload at TT             292.7 mW    286.8 mW
+======================================  ==========  ==========  ===========
+
+The worst crossing pair is not a gated bank. It is channel 1's response
+SRAM, clocked at ``clk_core`` from a branch of its own, against a
+``clk_mem`` register of the read side that writes into it
+(``u_channel1.u_read.beat_data[420]``, +56.7 ps). The gated banks stay inside
+the ``clk_mem`` spread, which runs from 475.8 ps (``u_channel0.resp_context``)
+to 512.7 ps (``u_channel1.low_q``). The power figure is sign-off's, with
+each engine at its own run's power (28.7 mW in r02, 28.9 mW in r04) and the
+SRAMs at their stated power. Without the engines the top's own cells and
+SRAMs draw 177.8 mW in r02 and 171.3 mW in r04, 6.4 mW less. Sign-off
+gives no breakdown by unit, so the share of the gated banks in that
+saving is not measured.
+
 Top layout by kind
 ~~~~~~~~~~~~~~~~~~
 

@@ -740,22 +740,31 @@ requirements ask for 90% of lines and of branches, and CI runs the
 coverage check for both levels in its function steps (``scripts/ci.sh``),
 so CI fails when either level falls below the bar.
 
-======  ==================  ==================  ===================================
-Level   Lines               Branches            Mutants caught
-======  ==================  ==================  ===================================
-Top     99.8% (848 of 850)  99.7% (347 of 348)  30 of 30, and 20 of 20 in control
+======  ==================  ==================  ====================================
+Level   Lines               Branches            Mutants caught at the release bars
+======  ==================  ==================  ====================================
+Top     99.8% (857 of 859)  99.7% (351 of 352)  30 of 30, and 19 of 20 in control
 Engine  100%                100%                28 of 30, and 19 of 20 in control
-======  ==================  ==================  ===================================
+======  ==================  ==================  ====================================
 
-The top's figures come from its full sign-off in run t21, which drew the
-same 50 mutants as t14. The engine's figures come from its full sign-off in
-run e07, repeated with the same figures on the present testbench in the same
-``make signoff`` as t21. The two
-lines and the branch left at the top are the flush answer of a write
-channel (``hte_channel_write``, lines 121 and 122), which no run reaches. The
-bench of a memory reset with writes owed (section Memory reset with writes
-owed) reaches them as an extra bench of the top, which a release run does
-not count.
+These are the figures of release run r04 (commit d360d5c), counted on the
+design's own testbench alone, as a release run counts them. The two lines
+and the branch left at the top are the flush answer of a write channel
+(``hte_channel_write``, lines 153 and 154), which no run of the testbench
+reaches. The bench of a memory reset with writes owed (section Memory
+reset with writes owed) reaches them as an extra bench of the top, which a
+release run does not count.
+
+The top's control mutant that survives is new in release 1.2. The write
+side's owed count now forms its down step apart (Specification, section
+RTL freeze, fourth change), and the draw, which follows each expression's
+own text, took bit 6 of that step (``u_channel2.u_write.owed_down[6]``
+inverted). The count only matters at a memory reset with writes owed,
+which the testbench never has, so no run of it fails. The memory reset
+bench fails on the same fault planted in every channel (``make
+memory-reset-fails``). Release 1.1's draw had caught 20 of 20 at the top
+(run r02), so the top's control figure at the release bars is one under
+release 1.1's.
 
 At the top the turnovers of ``update_heavy`` catch an inverted allocation
 of entry 12 in the owner's age order, which survived when the top caught 28

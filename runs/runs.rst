@@ -537,6 +537,17 @@ this file.
      - 0 (router)
      - not counted
      - not counted
+   * - r03
+     - 2026-12-22
+     - both
+     - release run on commit 74dcba2 (layouts e10 and t35), stopped: the engine's record run passed (27 checks) and both final DEFs equalled e10's and t35's, but the top's record run was ended by the machine's memory limit while layout runs went beside it, and t37 replaced t35 before it was repeated
+     - not counted
+     - not counted
+     - not counted
+     - as e10 and t35
+     - not counted
+     - as e10 and t35
+     - not counted
    * - t36
      - 2026-12-22
      - hte_top
@@ -557,5 +568,16 @@ this file.
      - +14.0 (FF, flow), +10.1 (FF, sign-off)
      - 1,195 tracks, none short
      - 0 (router)
-     - see r04
-     - see r04
+     - 92,006 without fill and taps
+     - 12,003 (sign-off, r04)
+   * - t38
+     - 2026-12-22
+     - hte_top
+     - trial: final database, flat timing, sign-off's slack check; not released
+     - +40.8 (clock tree), -25.1 (global route), +31.4 (final, flow), +22.5 (sign-off)
+     - 0
+     - +14.0 (FF, flow), +10.2 (FF, sign-off)
+     - 1,160 tracks, none short
+     - 0 (router)
+     - not counted
+     - not counted
