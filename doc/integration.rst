@@ -8,9 +8,9 @@ the top sixteen times, one for every four HBM3E pseudo-channels. Each
 instance takes ``clk_core`` from the chip PLL, one supply, three resets, four
 query and result streams from the host, four AXI4 channels to the memory
 controller, a register port on the management fabric and sixteen scan chains.
-The layout figures below come from the top's final layout of run t25 and from
-the engine's of run e09. The timing, power and sign-off figures come from
-release run r02, which rebuilt those two layouts from a clean checkout and
+The layout figures below come from the top's final layout of run t37 and from
+the engine's of run e10. The timing, power and sign-off figures come from
+release run r04, which rebuilt those two layouts from a clean checkout and
 signed them off, and each figure names its run.
 
 Outline and pins
@@ -20,7 +20,7 @@ Outline and pins
    :header-rows: 1
    :widths: 26 74
 
-   * - Item (run t25)
+   * - Item (run t37)
      - Value
    * - Die
      - 540.432 x 261.360 um, origin at the south-west corner
@@ -32,7 +32,7 @@ Outline and pins
        crossbar 232.794 to 259.200 um, with the register port, clocks and
        resets in a 10.8 um strip at the west end
    * - Engines
-     - ``u_engine0`` to ``u_engine3``, 121.878 x 141.210 um each (run e09),
+     - ``u_engine0`` to ``u_engine3``, 121.878 x 141.210 um each (run e10),
        R0, lower left corners at x = 12.960, 145.728, 278.352 and
        410.976 um, y = 91.584 um
    * - North edge
@@ -45,13 +45,13 @@ Outline and pins
        140.4 to 273.0, 273.0 to 405.6 and 405.6 to 538.4 um, in the five
        free columns of the group and under none of its SRAMs
    * - West edge
-     - ``cfg_*``, clocks, resets, ``div_sync`` and ``scan_*``, 123 pins, 74 on
-       M4 and 49 on M6, spread over y = 2.0 to 259.3 um
+     - ``cfg_*``, clocks, resets, ``div_sync`` and ``scan_*``, 123 pins, 70 on
+       M4 and 53 on M6, spread over y = 2.0 to 259.3 um
    * - West edge, single pins
-     - ``clk_core`` M4 y = 91.500, ``clk_scan`` M4 90.540, ``div_sync`` M6
-       91.536, ``scan_mode`` M4 91.212, ``scan_en`` M4 230.604,
-       ``rst_mem_n`` M4 72.972, ``rst_cfg_n`` M6 88.464, ``rst_core_n`` M6
-       135.312 um
+     - ``clk_core`` M4 y = 86.316, ``clk_scan`` M6 85.008, ``div_sync`` M6
+       86.800, ``scan_mode`` M6 85.520, ``scan_en`` M4 230.604,
+       ``rst_mem_n`` M6 85.264, ``rst_cfg_n`` M4 91.596, ``rst_core_n`` M4
+       135.756 um
    * - East edge
      - no pins
    * - Supply pins
@@ -89,18 +89,18 @@ over each SRAM, and the M7 mesh lands on the engines' M6 supply pins
 The chip must join every M7 strap from its own M8 straps. Sign-off holds each
 of the top's M7 pin shapes at the ideal supply, so the drop figures under IR
 drop hold only when the chip feeds all of them. The workload draws about
-418 mA on average (292.7 mW at 0.7 V, run r02). Neither peak current nor
+410 mA on average (286.8 mW at 0.7 V, run r04). Neither peak current nor
 dynamic drop has been analyzed.
 
 Routing over the block
 ----------------------
 
 The top uses every layer from M1 to M7 over its whole outline. Its signals run
-on M2 to M7, with 231,004 um of wire on M7 alone in run t25, and its supply
+on M2 to M7, with 233,475 um of wire on M7 alone in run t37, and its supply
 mesh takes about 12% of the M7 tracks. The chip must therefore keep its own
 wires and shapes on M7 and below outside the outline, and may route over the
 block on M8 and M9, where nothing of the block lies. The router left no wire
-or via above M7 in run t25, and sign-off's routing check of run r02 found no
+or via above M7 in run t37, and sign-off's routing check of run r04 found no
 net there. The chip reaches a signal pin from outside the outline on the pin's
 own layer.
 
@@ -154,39 +154,44 @@ around it.
      - Latest register SS, FF (ps)
      - Skew SS, FF (ps)
    * - clk_core
-     - 460.5, 350.3, 289.6
-     - 6.6 of 10 registers (at most 44.4)
-     - 518.1, 328.8
-     - 90.8, 61.4
+     - 501.1, 378.9, 310.6
+     - 6.3 of 13 registers (at most 44.4)
+     - 562.4, 354.4
+     - 89.7, 58.8
    * - clk_mem
-     - 465.1, 347.8, 283.8
-     - 28.5 of 4,664 registers (at most 88.9)
-     - 518.0, 320.7
-     - 42.7, 37.9
+     - 487.0, 364.3, 296.1
+     - 23.0 of 4,663 registers (at most 88.9)
+     - 553.1, 344.9
+     - 37.0, 37.9
    * - clk_cfg
-     - 455.2, 344.6, 283.4
-     - 1.4 of 80 registers (at most 177.8)
-     - 480.1, 295.3
-     - 2.9, 2.5
+     - 497.6, 377.8, 310.2
+     - 4.8 of 80 registers (at most 177.8)
+     - 531.8, 329.1
+     - 8.2, 6.7
    * - clk_scan, shift
-     - 482.4, 364.5, 299.2
-     - 30.6 of 4,747 registers (at most 500)
+     - 534.7, 408.1, 337.3
+     - 18.1 of 4,749 registers (at most 500)
      - not reported
-     - 90.8, 61.4
+     - 89.7, 58.8
 
 Arrivals count from the clock pin, the ``clk_core`` pin for the divided
 clocks. The mean arrivals and the port registers' spread around them come from
-the sign-off of run r02, and the latest arrival and the skew over every
-register, the engines' included, from the flat timing of run r02, against
+the sign-off of run r04, and the latest arrival and the skew over every
+register, the engines' included, from the flat timing of run r04, against
 limits of 600 ps (700 ps for the divided clocks) and 100 ps. The ``clk_core``
-skew counts the FIFO SRAMs, which are its earliest sinks at SS. In run r02
-each FIFO SRAM whose inputs missed hold takes its clock from a branch of its
-own, up to 60 ps ahead of its leaf. These are the eight response SRAMs and
-three of the pending-request SRAMs. At the register pairs that cross
-between ``clk_core`` and a divided clock the skew is 77.8 ps to ``clk_mem``
-and 14.3 ps to ``clk_cfg`` at SS (47.5 and 15.9 ps at FF), against 80 ps. In
-functional operation ``clk_scan`` reaches the switch's own registers after 30
-to 36 ps at SS (run r02).
+skew counts the FIFO SRAMs. On the layout of run t37 each FIFO SRAM whose
+inputs missed hold takes its clock from a branch of its own, up to 60 ps
+ahead of its leaf (31 to 57 ps at SS). These are the eight response SRAMs
+and one of the pending-request SRAMs, channel 0's high half. The earliest
+``clk_core`` sink at SS is not an SRAM but the last stage of the memory
+reset's synchronizer, which takes its clock two tree stages ahead of its
+leaf, at 436.0 ps; the SRAMs on their own branches follow from 456.0 ps, and
+the latest sinks are channel 3's two pending-request SRAMs, at 524.9 and
+525.6 ps (flat timing of run r04). At the register pairs that cross
+between ``clk_core`` and a divided clock the skew is 56.7 ps to ``clk_mem``
+and 17.4 ps to ``clk_cfg`` at SS (40.9 and 14.1 ps at FF), against 80 ps. In
+functional operation ``clk_scan`` reaches the switch's own registers after
+32.0 to 32.3 ps at SS (run r04).
 
 Port budgets
 ------------
@@ -262,12 +267,14 @@ bounded from the pin to one cycle of its domain (888.889, 1,777.778 and
 ``qry<e>_ready`` within 534 ps and ``res<e>_valid`` within 489 ps and no
 transfer is offered or taken at the next edge. The release is timed by the
 block's synchronizers, so the chip may drive the resets from any clock. In
-release run r02, on the layout of t25, the core reset runs along the engine
+release run r04, on the layout of t37, the core reset runs along the engine
 row through a fixed chain of repeaters, and its path to ``res3_valid``,
-across the die to engine 3, meets by 82.4 ps at SS in the flow's final
-timing, and ``div_sync`` by 29.7 ps. Sign-off of the same run found 77.4 ps
-and 29.0 ps. On run t14's layout, without the chain, that reset path had
-been the tightest of the block at 15.0 ps.
+across the die to engine 3, meets by 104.6 ps at SS in the flow's final
+timing. Sign-off of the same run found 94.7 ps for that path and 76.4 ps
+for ``div_sync``. The flow's final reports of r04 do not list the
+``div_sync`` path, which the flow's final timing of run r02 met by 29.7 ps
+on t25's layout. On run t14's layout, without the chain, that reset path
+had been the tightest of the block at 15.0 ps.
 
 Resets
 ------
@@ -291,7 +298,7 @@ The block comes up in this order, which the testbench follows.
 
 The four-state reset check on the final netlists passes the first three steps,
 and it fails when ``div_sync`` is left out or one reset is released before its
-clock has run (run r02). Afterwards any reset may be asserted at any time, and
+clock has run (run r04). Afterwards any reset may be asserted at any time, and
 it must be held for at least eight cycles of its own clock. A reset of one
 domain alone keeps the others running (Godwit-HTE interface, section Resets,
 which gives the detail).
@@ -318,7 +325,7 @@ Scan
 The block has sixteen chains from ``scan_in[i]`` to ``scan_out[i]``. Chain i
 runs through a sixteenth of the top's 11,931 scan flops, those of column
 i / 4, then through engine i / 4's chain i % 4 of 3,367 or 3,368 flops (run
-e09), and ends on two top flops by the west edge. The final netlist of run t25 has
+e10), and ends on two top flops by the west edge. The final netlist of run t37 has
 these lengths, and on the chains marked inverted ``scan_out[i]`` gives the
 complement of the bit shifted in.
 
@@ -355,8 +362,8 @@ shift as follows, and no other sequence has been verified.
 
 During shift ``qry<e>_ready``, ``res<e>_valid`` and ``cfg_ack`` follow the
 shifted data, so the host and the fabric must ignore them. In shift,
-sign-off found +49.5 ps of setup slack at SS and +3.3 ps of hold at FF (run
-r02). It times only the two modes ``func`` and ``shift``, and the cycles with
+sign-off found +70.1 ps of setup slack at SS and +10.1 ps of hold at FF (run
+r04). It times only the two modes ``func`` and ``shift``, and the cycles with
 ``scan_mode`` at 1 and ``scan_en`` at 0 on the way in and out are not a timed
 mode, so the block offers no timed capture for test patterns.
 
@@ -377,41 +384,41 @@ add.
      - Run
    * - Engine, from its M6 pins to its cells
      - 1%
-     - 0.35%
-     - 0.39%
-     - r02
+     - 0.43%
+     - 0.46%
+     - r04
    * - Top, from its M7 pins to its cells, the SRAM pins and the engine pins
      - 2%
      - 1.27%
-     - 1.34%
-     - r02
+     - 1.35%
+     - r04
    * - Both, at an engine's cells, at most
      - 3%
-     - 1.62%
-     - 1.73%
-     - r02
+     - 1.70%
+     - 1.80%
+     - r04
 
 Both analyses are static, with ideal supplies at the level's pins and the
-workload's power at TT, and the top counts each engine with the 28.7 mW of
+workload's power at TT, and the top counts each engine with the 28.87 mW of
 its own sign-off. The chip's drop from its bumps to the block's M7 pins is
 not in these figures and comes out of the chip's own budget.
 
 Power
 -----
 
-The block takes 292.7 mW at TT in functional operation on the sustained
+The block takes 286.8 mW at TT in functional operation on the sustained
 workload, in which all four engines are offered a query every cycle and 2% of
-them are updates (sign-off of run r02, ``workload`` run of the testbench,
+them are updates (sign-off of run r04, ``workload`` run of the testbench,
 3,478 to 7,031 ns, which is 3,997 core cycles).
 
 =================================================  ==========
 Part                                               Power (mW)
 =================================================  ==========
-Top's own cells (clock tree 7.5, leakage 2.1)      30.0
-Four engines, 28.7 each (engine sign-off)          114.9
-16 SRAMs, from their Liberty views                 51.8
+Top's own cells (clock tree 5.7, leakage 0.1)      23.7
+Four engines, 28.87 each (engine sign-off)         115.5
+16 SRAMs, from their Liberty views (leakage 2.1)   51.7
 16 SRAMs, from the specification's figures         96.0
-Total                                              292.7
+Total                                              286.8
 =================================================  ==========
 
 Sign-off counts each SRAM with both its Liberty view and the specification's
@@ -438,16 +445,16 @@ latency (Godwit-HTE specification, section Throughput and memory sizes).
    * - Core cycles for each bucket read, worst engine
      - at most 2.0
      - 2.00
-     - ``workload`` (sign-off of r02)
+     - ``workload`` (sign-off of r04)
    * - Acceptance to the ``clk_mem`` edge that loads AR
      - at most 8 core cycles
      - search 3 or 4, update 6 or 7
-     - ``latency`` (sign-off of t14)
+     - ``latency`` (sign-off of r04)
    * - Reads outstanding on a channel
      - at most 256
      - 169 at 300 ns read latency, 256 at 600 ns with a read every 2.82
        cycles
-     - ``workload`` and ``write_stall`` (sign-off of t14)
+     - ``workload`` and ``write_stall`` (sign-off of r04)
 
 The rest of a search's latency is the memory's read latency and the return
 through the response FIFO, the compare and the result register, and no run
@@ -476,23 +483,26 @@ Estimates and what the checks leave out
   views and the specification's figures, the activity has no glitches and
   the drop is static.
 - DRC runs on windows that sign-off draws, 39 of 195 for the engine and
-  297 of 1,485 for the top (run r02). Markers in rules that stock blocks
-  break too are not judged (15,528 in 9 rules and 175,598 in 16).
+  297 of 1,485 for the top (run r04). Markers in rules that stock blocks
+  break too are not judged (16,370 in 9 rules and 181,859 in 15).
 - ASAP7 has no LVS deck. LVS traces the metal and vias of the GDS to the
   cells' pins and extracts no device, and the top's run traces each engine to
-  its pins, which the engine's own run (r02) traces inside.
+  its pins, which the engine's own run (r04) traces inside.
 - The top's sign-off times the engines by their Liberty views. The flat timing
-  of both final netlists with their parasitics (run r02) covers the paths
+  of both final netlists with their parasitics (run r04) covers the paths
   between the levels, in both modes at SS and FF.
 - The kit has one set of RC rules, so the wire parasitics are the same at
   every corner.
 - Equivalence was proved with ``scan_mode`` and ``scan_en`` at 0 and left
   ``scan_out`` out. The chains are checked by a flush through all sixteen on
-  the final netlists (run r02).
-- The top's mutant check caught 30 of 30 and 20 of 20 in run r02. The
-  ``clk_mem`` gate's test enable stuck at 0, which acts only in shift, is
-  caught by ``scan_shift`` (Godwit-HTE verification, section Divided clocks
-  in scan shift).
+  the final netlists (run r04).
+- The top's mutant check caught 30 of 30 and 19 of 20 in run r04. The
+  control mutant that survived inverts the top bit of ``owed_down``, the
+  step down of a channel's count of owed write answers, which the write
+  side forms since the RTL freeze's fourth change (Godwit-HTE
+  specification, section RTL freeze). The ``clk_mem`` gate's test enable
+  stuck at 0, which acts only in shift, is caught by ``scan_shift``
+  (Godwit-HTE verification, section Divided clocks in scan shift).
 
 Hand-off views
 --------------
