@@ -618,11 +618,10 @@ failing on a broken copy of a view.
      - a report of the differences at the ``clk_core`` ports, in
        ``build/handoff/hte_top_flat_comparison.txt``
 
-On the final databases of release run r02, on the layouts of t25 and
-e09, the layout checks pass at both levels and the top's timing checks pass
-54 of 54. The engine's timing checks fail one of 51, setup in ``func`` at
-the slow corner, by 10.0 ps at 19 endpoints (44.2 ps in all). The worst
-slacks of the read-back and of sign-off in the same run are these.
+On the final databases of release run r04, on the layouts of t37 and
+e10, the layout checks pass at both levels, the engine's timing checks pass
+51 of 51 and the top's pass 54 of 54. The worst slacks of the read-back and
+of sign-off in the same run are these.
 
 .. list-table::
    :header-rows: 1
@@ -633,15 +632,15 @@ slacks of the read-back and of sign-off in the same run are these.
      - Hold at FF, read-back
      - Hold at FF, sign-off
    * - hte_engine
-     - -10.0 ps
-     - +6.5 ps
-     - +6.6 ps
-     - +6.7 ps
+     - +12.5 ps
+     - +4.6 ps
+     - +10.9 ps
+     - +8.9 ps
    * - hte_top
-     - +28.3 ps
-     - +20.2 ps
-     - +10.5 ps
-     - +9.4 ps in func, +3.3 ps in shift
+     - +40.9 ps
+     - +26.3 ps
+     - +14.0 ps
+     - +10.1 ps in func and in shift
 
 The two differ in their parasitics, and in how a port budget counts from
 the clock. Sign-off counts from a reference register of the same tree and
@@ -650,23 +649,28 @@ hand-off SDC counts from the mean arrival as a fixed number, so the
 launching register's clock path takes the full derate and no common-path
 credit. This reads the engine's crossbar output ports about 16 ps worse
 than sign-off, as run r01 had found on e07's layout (+2.2 ps against
-sign-off's +17.2 ps), and ``make handoff`` fails on this check alone. At
-the ``clk_core`` ports the top's timing models of run r02 agree with flat
-timing of the same netlists within 1.5 ps for setup and hold, and within
-2.1 ps for clock to output, latest and earliest, once the derate is
-applied.
+sign-off's +17.2 ps), and in release run r02, on e09's layout, the
+engine's read-back failed setup in ``func`` at SS by 10.0 ps at 19
+endpoints, where sign-off read +6.5 ps. At an input the read-back reads
+more than sign-off (below). The top's worst setup end at sign-off in run
+r04 is an input, ``qry0_data[17]`` into engine 0, and the top's worst setup
+reads 14.6 ps more in the read-back. At the ``clk_core`` ports the top's
+timing models of run r04 agree with flat timing of the same netlists
+within 0.8 ps for setup and hold, and within 3.0 ps for clock to output,
+latest and earliest, once the derate is applied.
 
 Run e10 put the engine's crossbar port registers under their pins and on
 an early branch of the tree, so that they launch 5 to 10 ps before the mean
-arrival at SS. On its final database the engine's timing checks pass 51 of
-51. The read-back and sign-off still differ, in both directions:
+arrival at SS. Since then the engine's timing checks pass, 51 of 51 on its
+final database and in run r04. The read-back and sign-off still differ, in
+both directions:
 
 .. list-table::
    :header-rows: 1
 
-   * - Path (e10, func, SS)
-     - Read-back
-     - Sign-off
+   * - Path (func, SS)
+     - Read-back (run e10)
+     - Sign-off (run r04)
    * - ``u_bucket_modify.bc_data_q[174]`` to ``bc_out_data[174]``, the
        worst crossbar output
      - +12.5 ps
@@ -682,5 +686,6 @@ registers share, while the read-back counts from the mean and credits
 nothing, so it reads 15.9 ps less. At an input, sign-off launches at the
 reference register's late edge, with no common path credited against the
 register that captures, while the read-back launches at the mean, so it
-reads 14.9 ps more. Hold at FF reads +10.9 ps in the read-back and
-+8.9 ps at sign-off.
+reads 14.9 ps more. The read-back's figures by path come from run e10;
+run r04's read-back reports only the worst slack of each check, and its
+engine's +12.5 ps at SS equals e10's.
