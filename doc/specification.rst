@@ -139,15 +139,15 @@ for one every eleven, and the remote-update queue absorbs bursts above it.
 Clocks and modes
 ----------------
 
-=========  ====================  ===========  ===================  ==========================================
-Clock      Source                Period       Uncertainty          Registers
-                                              (setup / hold)
-=========  ====================  ===========  ===================  ==========================================
-clk_core   pin, chip PLL         888.889 ps   25 / 8 ps            engines, crossbar, FIFO SRAMs, channel core side
-clk_mem    clk_core / 2          1,777.778 ps 50 / 8 ps            AXI registers
-clk_cfg    clk_core / 4          3,555.556 ps 100 / 8 ps           register port
-clk_scan   pin                   10 ns        100 / 8 ps           every scan register, in shift
-=========  ====================  ===========  ===================  ==========================================
+=========  ====================  ============  ===================  ==========================================
+Clock      Source                Period        Uncertainty          Registers
+                                               (setup / hold)
+=========  ====================  ============  ===================  ==========================================
+clk_core   pin, chip PLL         888.889 ps    25 / 8 ps            engines, crossbar, FIFO SRAMs, channel core side
+clk_mem    clk_core / 2          1,777.778 ps  50 / 8 ps            AXI registers
+clk_cfg    clk_core / 4          3,555.556 ps  100 / 8 ps           register port
+clk_scan   pin                   10 ns         100 / 8 ps           every scan register, in shift
+=========  ====================  ============  ===================  ==========================================
 
 The dividers are integrated clock gates on the ``clk_core`` tree, enabled one
 cycle in two and one in four, so each divided clock rises on a ``clk_core``

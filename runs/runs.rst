@@ -581,3 +581,14 @@ this file.
      - 0 (router)
      - not counted
      - not counted
+   * - r04
+     - 2026-12-22
+     - both
+     - release run: the flow from a clean checkout of d360d5c, record and release sign-off runs (both levels PASS)
+     - +4.6 engine, +26.3 top (sign-off)
+     - 0
+     - +8.9 engine (FF), +10.1 top (FF, both modes) (sign-off)
+     - as e10 and t37 (the same DEFs)
+     - drc passed at both levels
+     - as e10 and t37
+     - 9,540 engine, 12,003 top

@@ -3,33 +3,33 @@ hte_engine,bench_cycles,9191
 hte_engine,bench_power_from_ns,3478
 hte_engine,bench_power_to_ns,7031
 hte_engine,bench_read_interval_cycles,2
-hte_engine,cell_area_um2,9373.96
+hte_engine,cell_area_um2,9540.1
 hte_engine,core_area_um2,16646.8
 hte_engine,die_area_um2,17210.4
 hte_engine,excepted_endpoints,8
 hte_engine,exceptions,6
-hte_engine,hold_slack_ns,0.006665
+hte_engine,hold_slack_ns,0.008859
 hte_engine,max_delays_ns,10.8889
 hte_engine,period_ns,0.888889
-hte_engine,power_mw,28.7247
-hte_engine,setup_slack_ns,0.006546
+hte_engine,power_mw,28.8664
+hte_engine,setup_slack_ns,0.004605
 hte_engine,synth_cells,51734
 hte_engine,timed_endpoints,55936
-hte_engine,wire_length_um,424147
+hte_engine,wire_length_um,438171
 hte_top,bench_cycles,9191
 hte_top,bench_power_from_ns,3478
 hte_top,bench_power_to_ns,7031
 hte_top,bench_read_interval_cycles,2
-hte_top,cell_area_um2,12492.3
+hte_top,cell_area_um2,12003.4
 hte_top,core_area_um2,137802
 hte_top,die_area_um2,141247
-hte_top,excepted_endpoints,214
+hte_top,excepted_endpoints,238
 hte_top,exceptions,21
-hte_top,hold_slack_ns,0.003325
+hte_top,hold_slack_ns,0.010058
 hte_top,max_delays_ns,16.2222
 hte_top,period_ns,0.888889
-hte_top,power_mw,292.657
-hte_top,setup_slack_ns,0.020217
-hte_top,synth_cells,34430
-hte_top,timed_endpoints,67688
-hte_top,wire_length_um,1.67372e+06
+hte_top,power_mw,286.794
+hte_top,setup_slack_ns,0.026337
+hte_top,synth_cells,29600
+hte_top,timed_endpoints,67736
+hte_top,wire_length_um,1.69209e+06

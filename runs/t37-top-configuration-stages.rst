@@ -43,16 +43,16 @@ The worst ends at placement are the long legs of the row, each within
 Global route
 ------------
 
-=========  ==========  ======  ======  ======
-Band       Direction   t35     t36     t37
-=========  ==========  ======  ======  ======
-SRAMs      east-west   10      23      16
-SRAMs      north-south 5       1       2
-engines    east-west   0       8       3
-crossbar   east-west   1,105   1,314   1,143
-crossbar   north-south 32      30      31
-all                    1,152   1,376   1,195
-=========  ==========  ======  ======  ======
+=========  ===========  ======  ======  ======
+Band       Direction    t35     t36     t37
+=========  ===========  ======  ======  ======
+SRAMs      east-west    10      23      16
+SRAMs      north-south  5       1       2
+engines    east-west    0       8       3
+crossbar   east-west    1,105   1,314   1,143
+crossbar   north-south  32      30      31
+all                     1,152   1,376   1,195
+=========  ===========  ======  ======  ======
 
 .. image:: images/t37-congestion.png
 

@@ -12,7 +12,7 @@ four AXI4 masters and 16 FIFO SRAMs.
 
 ![Routed top](doc/images/hte_top_final.png)
 
-*The top's final layout (run t25): four engines in a row under the
+*The top's final layout (run t37): four engines in a row under the
 crossbar band, the top's M7 straps and wires over them, and an SRAM group
 under each engine, with its channel's AXI registers in the group's free
 columns above their pins on the south edge. The placed top, without
@@ -21,140 +21,151 @@ wiring, is in `doc/images/hte_top_placed.png`.*
 Status
 ------
 
-Release 1.1 signs off both levels (section Release). The figures below
-come from the release run r02 on commit 7922843, unless a row of the table
+Release 1.2 signs off both levels (section Release). The figures below
+come from the release run r04 on commit d360d5c, unless a row of the table
 names another run: a clean checkout with the specification's locked limits
 beside it, rebuilt by `make signoff`, then the sign-off command's record
 run and release run at each level on those layouts (record in `runs/`).
-The layouts are those of runs e09 and t25, which r02 rebuilt byte for
-byte. Later commits change documents and the sign-off record
-(`runs/signoff.csv`, renewed from r02's record runs), and after the
-release the ECO stage's settings (runs t26 to t29), whose layouts are not
-released. The RTL changed
-after its freeze once for the outline, in commit c118a81 (specification,
-section RTL freeze).
+The layouts are those of runs e10 and t37, which r04 rebuilt byte for
+byte. Later commits add the bench of a memory reset with writes owed, an
+extra bench of the top that release runs do not count, the record of the
+trial run t38, documents and the sign-off record (`runs/signoff.csv`,
+renewed from r04's record runs). The RTL has changed four times since its
+freeze, twice in this release: the channels' write banks load through
+clock gates, for the top's utilization, and the write side's counts choose
+a neighbour after the late events, for the top's setup margin
+(specification, section RTL freeze).
 
 - `hte_engine`: SIGNOFF PASS in both modes (func and shift) at SS, TT and
   FF, with its outline goal met. The record run passed 27 checks and the
   release run (`--release`) 28, the record check among them.
 - `hte_top`: SIGNOFF PASS in both modes at SS, TT and FF, with its outline
   goal met (141,247 um2 against at most 141,300). The record run passed 29
-  checks and the release run 30, the record check among them. Its
-  margins are under those of run t21, which the outline's plan aimed to keep: setup +20.2 ps at SS
-  against +23.0 ps, and hold +3.3 ps at FF in shift against +9.3 ps (func
-  +9.4 ps).
+  checks and the release run 30. It keeps the margins of run t21:
+  setup +26.3 ps at SS against +23.0 ps, and hold +10.1 ps at FF in both
+  modes against +9.3 ps.
+- The floorplan check passes at both levels: utilization at the start of
+  placement 51.89% at the engine and 51.57% at the top, against 52%.
 - Check counts include `lock`, which is judged where the specification's
-  locked limits stand beside the checkout (as in r02) and is not
+  locked limits stand beside the checkout (as in r04) and is not
   applicable where they are absent. `record` compares figures with
   `runs/signoff.csv` in a release run, and is not applicable in the run
   that writes it.
 - What sign-off leaves out, from its notes: DRC runs on a sample of
   windows (39 of 195 for the engine, 297 of 1,485 for the top); ASAP7
-  has no LVS deck, so LVS traces metal and vias to the cells' pins; the top is timed with the engines' Liberty
-  views, which the project's own flat timing covers (below); the SRAMs'
-  timing views are typical only, so paths through them are estimates; the
-  engine's comparison of its netlist with the RTL rests 170 of 41,434
-  compare points on 20,000 random cycles rather than a proof.
-- Own checks on the final netlists of both levels (r02): flat timing
-  across the levels in both modes at SS and FF, skew, insertion delay and crossing skew (`make
-  check-flat`), scan shift through all 16 chains, the four-state reset
-  check and the SLVT share (`make check-final`) pass. The floorplan check
-  passes at the engine and fails at the top on its utilization alone
-  (below).
-- Open (`signoff/pending`), three project rows that no sign-off check
-  reads:
-  - the top's utilization, 52.33% at the start of placement against 52%.
-    At the outline goal of 141,300 um2, which the top meets at
-    141,247 um2, the top's cells and SRAMs with their taps cannot come to
-    52%, which would need about 141,750 um2. The outline goal binds, and
-    the floorplan check fails on this item alone (Floorplan, section
-    Utilization);
-  - the top's margins, under t21's as above, because the flow reads the
-    worst crossbar link and the worst inputs' hold better than sign-off
-    does. After the release, the ECO stage aims further (runs t26 to t29),
-    and on t29's layout sign-off's slack check reads setup +23.4 ps and
-    hold +11.9 ps, t21's margins. That layout had no other sign-off check
-    and is not released;
-  - the engine's hand-off timing read-back (Weaknesses).
-- How the outline was reached: the crossbar's broadcast has a bus register
-  on each side of the engine row, so it crosses the busiest cut once; the
-  engine is 1.16 times as tall as wide at the same area; the AXI band is
-  gone, with the AXI pins and registers in the SRAM band's free columns;
-  the crossbar's acknowledgement and bus registers are placed by script at
-  the middle of the row; and an ECO stage on the routed database closes
-  the last picoseconds (runs e09, t22 to t25; Floorplan, section
-  Utilization).
+  has no LVS deck, so LVS traces metal and vias to the cells' pins; the
+  top is timed with the engines' Liberty views, which the project's own
+  flat timing covers (below); the SRAMs' timing views are typical only, so
+  paths through them are estimates, and so are power and IR drop, which
+  take the SRAMs' stated power.
+- Own checks on the final netlists of both levels (r04): flat timing
+  across the levels in both modes at SS and FF, skew, insertion delay and
+  crossing skew (`make check-flat`), scan shift through all 16 chains, the
+  four-state reset check and the SLVT share (`make check-final`), and the
+  floorplan check pass. `make handoff` builds every hand-off view of both
+  levels from the final databases and passes every read-back: the layout
+  checks and the timing checks (51 of 51 at the engine, 54 of 54 at the
+  top). The engine's views read setup +12.5 ps at SS, where sign-off reads
+  +4.6 ps at an input and +28.4 ps at the crossbar outputs, because the
+  hand-off constraints count the port budgets from the mean clock arrival
+  (integration notes, section Hand-off views).
+- Open: nothing. The pending list (`signoff/pending`) is empty.
+- How the margins came back: the memory reset's path into channel 3's
+  write counters, the worst end of four layouts (runs t32 to t35, best
+  +2.3 ps), ran down the open-write count's carry chain. The counts now
+  form both neighbours from the register and let the late events only
+  choose (run t36). The new netlist moved the configuration bus's halfway
+  stage of engine 3 next to the engine, 400 um from the register file, so
+  the halfway stages of engines 2 and 3 are now placed one engine pitch
+  west (run t37).
 - Weaknesses:
-  - The top's global route ends 1,532 tracks over (none short), three
-    times t21's 533, in the two columns of the bus registers; the router
-    closes it with no violation.
-  - The engine's setup margin at sign-off is 6.5 ps, where e07 had
-    17.2 ps: the taller engine's crossbar output ports launch later against
-    the mean clock arrival.
+  - The top's global route ends 1,195 tracks over (none short), nearly
+    all in the two columns of the bus registers in the crossbar band; the
+    router closes it with no violation (run t37).
+  - The engine's setup margin at sign-off is +4.6 ps, at the input
+    `bc_out_grant` into `u_bucket_modify.bc_data_q[175]`. Its crossbar
+    output ports read +28.4 ps (run e10).
+  - The `clk_core` skew is 89.7 ps of 100 at SS, bounded by the memory
+    reset's synchronizer stage, which the flow clocks two tree stages early
+    (runs t34, t35), and by channel 3's pending-request SRAM. The crossing
+    skew to `clk_mem` is 56.7 ps of 80, bounded by channel 1's response
+    SRAM against a read register of its channel. Trial run t38 put that
+    stage back on its own leaf: skew 74.4 ps and crossing skew 48.8 ps,
+    but sign-off's setup fell to +22.5 ps on a crossbar link, under t21's
+    margin, so it is not released.
+  - The top's mutant check catches 19 of 20 control mutants at the release
+    bars, one under release 1.1: the draw took a bit of the write side's
+    new owed-count step, which matters only at a memory reset with writes
+    owed, and the testbench has none. The memory reset bench
+    (`tests/memory_reset`) catches it, and counts only outside release
+    runs (verification plan, section Coverage and mutants).
   - The engine's mutant check leaves three mutants uncaught by the top's
     testbench (28 of 30 and 19 of 20 at the release bars). A bench of the
     engine alone catches two of them, and the third is equivalent under the
-    two-beat link rule by reasoning, not by a proof (verification plan,
-    section Coverage and mutants). That bench counts only outside release
-    runs, where the engine's check catches 29 of 30 and 20 of 20.
+    two-beat link rule by reasoning, not by a proof. That bench counts only
+    outside release runs, where the engine's check catches 29 of 30 and 20
+    of 20 (r04's record run).
   - Between the end of a scan shift and the core reset the engines take
     the shifted bucket from the broadcast bus into their remote-update
-    queues, where it can leave complete entries that wait for the reset.
-    Only `rst_mem_n`, held through scan mode as the integration notes ask,
-    keeps them off the AXI ports until the core reset clears the queues
-    (bench `scan_broadcast`, verification plan, section Scan shift in the
-    middle of a broadcast).
-  - The engine's hand-off views time at -10.0 ps setup at SS in `make
-    handoff` (19 crossbar output ports), because the hand-off constraints
-    give the port budgets from the mean clock arrival as a number and
-    lose sign-off's common-path credit; sign-off reads +6.5 ps. The top's
-    hand-off views pass, so `make handoff` fails on this check alone.
-  - The clock skew of `clk_core` is 90.8 ps and its crossing skew with
-    `clk_mem` 77.8 ps, against 100 and 80 ps (flat timing at SS).
+    queues. Only `rst_mem_n`, held through scan mode as the integration
+    notes ask, keeps it off the AXI ports until the core reset clears the
+    queues (bench `scan_broadcast`). That bench cannot catch a bus register
+    left out of the core reset, since the core reset clears the queues
+    behind it, so it was seen to fail on another planted fault (verification
+    plan, section Scan shift in the middle of a broadcast).
+  - A reset asserted just before a `clk_mem` edge while a write is taken
+    can leave `aw_valid` and `w_valid` disagreeing (design review, row V9).
+    No test covers it.
+  - The clock-gated write banks were not proved equal to release 1.1's
+    multiplexed banks: that equivalence run ended undecided, and a lockstep
+    bench on the RTL stands in (design review, row V7). The synthesized
+    top is proved equal to its RTL.
+  - The memory reset bench checks what the interface document gives, which
+    leaves some outcomes of a memory reset unstated (verification plan,
+    section Memory reset with writes owed).
 - The specification's per-unit cell tables are rebuilt by `make
-  cell-tables`, which gave them figure for figure on r02's checkout.
-- Hand-off views: `make handoff` builds and reads back every view of both
-  levels from the final databases. On r02's the top's passed every check,
-  with its timing models within 2.1 ps of flat timing at its `clk_core`
-  ports, and the engine's failed its setup read-back at SS (Weaknesses).
+  cell-tables`, which gave them figure for figure on r04's checkout.
 
 Targets and results
 -------------------
 
-Figures of sign-off and of the own checks come from release run r02 on
-commit 7922843 unless the Run column names another; e09 and t25 name the
-layouts that r02 rebuilt.
+Figures of sign-off and of the own checks come from release run r04 on
+commit d360d5c unless the Run column names another; e10 and t37 name the
+layouts that r04 rebuilt.
 
 | Target | Bound | Measured | Run (commit) |
 |---|---|---|---|
-| Clock at SS, engine | 888.9 ps, setup and hold | setup +6.5 ps at SS, hold +6.7 ps at FF (sign-off) | r02 (7922843), layout e09 |
-| Clock at SS, top | 888.9 ps, setup and hold; margins at least t21's +23.0 and +9.3 ps | setup +20.2 ps at SS, hold +9.4 ps at FF; shift +49.5 ps and +3.3 ps (sign-off); under t21's margins | r02 (7922843), layout t25 |
-| Flat timing across the levels | setup and hold in func and shift, SS and FF | setup +29.1 ps at SS, hold +6.6 ps at FF; shift +48.6 ps and +6.6 ps | r02 (7922843), `check-flat` |
-| Throughput | `read_interval_cycles` at most 2.0 | 2.00 | r02 (7922843), bench `workload` in sign-off |
-| Key to AR latency | at most 8 core cycles | search 3 or 4, update 6 or 7 | r02 (7922843), bench `latency` in sign-off |
-| Port budgets, uncertainty, drivers, loads | the specification's | met; `sdc` passes at both levels; the flow and sign-off read the same budgets | r02 (7922843) |
-| Skew in each domain | 100 ps | engine 12.3 ps (sign-off); top `clk_core` 90.8 ps, `clk_mem` 42.7 ps, `clk_cfg` 2.9 ps, `clk_scan` 90.8 ps (SS) | r02 (7922843) |
-| Insertion delay | 600 ps, 700 ps divided | engine 181 ps (sign-off, mean); top `clk_core` 518 ps, `clk_mem` 518 ps, `clk_cfg` 480 ps (SS) | r02 (7922843) |
-| clk_core against a divided clock at crossing pairs | 80 ps | `clk_mem` 77.8 ps over 51,508 pairs, `clk_cfg` 14.3 ps (SS) | r02 (7922843) |
-| SLVT share | at most 25% | 0% at both levels (final) | r02 (7922843) |
-| Outline | engine at most 17,250 um2, top at most 141,300 um2 | engine 17,210.4 um2 (121.878 x 141.210 um); top 141,247 um2 (540.432 x 261.360 um); both met | r02 (7922843) |
-| Utilization | 52% | engine 51.9% at placement, 56.7% routed; top 52.33% at placement, pending | r02 (7922843) |
-| Channels between engines | at most 12 um | 10.75 to 10.89 um | r02 (7922843) |
-| Routing layers | engine M6 with a third of M6 left, top M7 | engine bands 33.9% of M6 (16 bands); top to M7 | r02 (7922843), floorplan check |
-| Static IR drop | 1% engine, 2% top | engine 0.39%; top 1.27% VDD, 1.34% VSS, with each engine at its own run's 28.7 mW | r02 (7922843) |
-| DRC, LVS | clean | clean at both levels: DRC with 0 judged markers on the windows that sign-off draws (39 of 195 for the engine, 297 of 1,485 for the top); LVS traced to the cells' pins | r02 (7922843) |
-| Mutants | 26 of 30, 14 of 20 control | engine 28 of 30 and 19 of 20 at the release bars (29 and 20 with the engine-alone bench); top 30 of 30 and 20 of 20 | r02 (7922843) |
-| Coverage | 90% lines and branches | engine 100% and 100%; top 99.8% and 99.7% | r02 (7922843) |
-| Cells | planned in the specification's size section (the requirements' 26,000 an engine, 14,000 top and 118,000 in all gave way to it) | 51,734 an engine and 34,430 top synthesized; 59,535 an engine and 94,908 top placed; by unit in `make cell-tables`, by kind in run t25 | r02 (7922843) |
+| Clock at SS, engine | 888.9 ps, setup and hold | setup +4.6 ps at SS, hold +8.9 ps at FF (sign-off) | r04 (d360d5c), layout e10 |
+| Clock at SS, top | 888.9 ps, setup and hold; margins at least t21's +23.0 and +9.3 ps | setup +26.3 ps at SS, hold +10.1 ps at FF; shift +70.1 ps and +10.1 ps (sign-off); t21's margins kept | r04 (d360d5c), layout t37 |
+| Flat timing across the levels | setup and hold in func and shift, SS and FF | setup +37.7 ps at SS, hold +10.9 ps at FF; shift +70.0 ps and +10.9 ps | r04 (d360d5c), `check-flat` |
+| Throughput | `read_interval_cycles` at most 2.0 | 2.00 | r04 (d360d5c), bench `workload` in sign-off |
+| Key to AR latency | at most 8 core cycles | search 3 or 4, update 6 or 7 | r04 (d360d5c), bench `latency` in sign-off |
+| Port budgets, uncertainty, drivers, loads | the specification's | met; `sdc` passes at both levels; the flow and sign-off read the same budgets | r04 (d360d5c) |
+| Skew in each domain | 100 ps | engine 20.3 ps (sign-off); top `clk_core` 89.7 ps, `clk_mem` 37.0 ps, `clk_cfg` 8.2 ps, `clk_scan` 89.7 ps (SS) | r04 (d360d5c) |
+| Insertion delay | 600 ps, 700 ps divided | engine 181 ps (sign-off, mean); top `clk_core` 562 ps, `clk_mem` 553 ps, `clk_cfg` 532 ps (SS) | r04 (d360d5c) |
+| clk_core against a divided clock at crossing pairs | 80 ps | `clk_mem` 56.7 ps over 32,149 pairs, `clk_cfg` 17.4 ps (SS) | r04 (d360d5c) |
+| SLVT share | at most 25% | 0% at both levels (final) | r04 (d360d5c) |
+| Outline | engine at most 17,250 um2, top at most 141,300 um2 | engine 17,210.4 um2 (121.878 x 141.210 um); top 141,247 um2 (540.432 x 261.360 um); both met | r04 (d360d5c) |
+| Utilization | 52% | engine 51.89% at placement; top 51.57% at placement | r04 (d360d5c), floorplan check |
+| Channels between engines | at most 12 um | 10.75 to 10.89 um | r04 (d360d5c) |
+| Routing layers | engine M6 with a third of M6 left, top M7 | engine bands 33.9% of M6 (16 bands); top to M7 | r04 (d360d5c), floorplan check |
+| Static IR drop | 1% engine, 2% top | engine 0.46%; top 1.35%, with each engine at its own run's 28.9 mW | r04 (d360d5c) |
+| DRC, LVS | clean | clean at both levels: DRC with 0 judged markers on the windows that sign-off draws (39 of 195 for the engine, 297 of 1,485 for the top); LVS traced to the cells' pins | r04 (d360d5c) |
+| Mutants | 26 of 30, 14 of 20 control | engine 28 of 30 and 19 of 20 at the release bars (29 and 20 with the engine-alone bench); top 30 of 30 and 19 of 20 at the release bars | r04 (d360d5c) |
+| Coverage | 90% lines and branches | engine 100% and 100%; top 99.8% and 99.7% | r04 (d360d5c) |
+| Power in the workload, TT | none set | engine 28.9 mW; top 286.8 mW with the engines (292.7 mW in release 1.1) | r04 (d360d5c) |
+| Cells | planned in the specification's size section (the requirements' 26,000 an engine, 14,000 top and 118,000 in all gave way to it) | 51,734 an engine and 29,600 top synthesized; 60,703 an engine and 92,026 top placed; by unit in `make cell-tables`, by kind in run t37 | r04 (d360d5c) |
 
 Release
 -------
 
-Release 1.1 is commit f7206af, tagged `v1.1`. Its design inputs are those
-of commit 7922843, on which release run r02 was made (record
-`runs/r02-release-1.1.rst`); the commits after it add documents, the run's
-record and the renewed `runs/signoff.csv`. Each level's release verdict, as
-the sign-off command printed it:
+Release 1.2 is the commit tagged `v1.2`. Its design inputs are
+those of commit d360d5c, on which release run r04 was made (record
+`runs/r04-release-1.2.rst`). The commits after it add the memory reset
+bench (an extra bench of the top, which a release run does not count), the
+trial run t38's record, documents, the run's record and the renewed
+`runs/signoff.csv`; none changes the RTL, the constraints or the flow. Each
+level's release verdict, as the sign-off command printed it:
 
     SIGNOFF PASS hte_engine: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS hte_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
@@ -166,23 +177,22 @@ the sign-off command printed it:
   routing, lvs, ir, mutants, clocks, exceptions, constrained, sdc, drc,
   levels, goals (the outline, 141,247 um2 against at most 141,300, and the
   read interval) and record.
-- Open, the three project rows of the pending list, which the sign-off
-  command does not judge (Status): the top's utilization, 52.33% at the
-  start of placement against 52%, which the outline goal leaves no room
-  for and on which the project's floorplan check fails; the top's margins,
-  setup +20.2 ps and shift hold +3.3 ps against t21's +23.0 and +9.3 ps;
-  and the engine's hand-off timing read-back, -10.0 ps at SS.
-- Release 1.0 (commit f5b42a5, tag `v1.0`) stays buildable from its tag,
-  with its outline of 159,475 um2.
+- Open: nothing. The pending list is empty, and the targets that release
+  1.1 left open are met: the top's utilization (51.57% against 52%), the
+  engine's crossbar output ports in its own flow and hand-off views, and
+  the top's margins (t21's +23.0 and +9.3 ps).
+- Releases 1.0 (commit f5b42a5) and 1.1 (commit f7206af) are tagged `v1.0`
+  and `v1.1`; neither was rebuilt for this release.
 - Rebuild: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
   builds both levels to GDS, writes each level's figures to
   `runs/signoff.csv` and runs the own checks; then `signoff run
   signoff/hte_engine.toml --release --out build/release/hte_engine` and
   `signoff run signoff/hte_top.toml --release --out build/release/hte_top`
   apply the release bars (the sign-off command compares with the record in
-  a release run and will not write it there). `make handoff` builds and
-  checks the hand-off views, and `make cell-tables` the specification's
-  per-unit tables.
+  a release run and will not write it there). A sign-off run of the top
+  needs up to about 40 GB at its mutant check, so it should not share the
+  machine with a layout run. `make handoff` builds and checks the hand-off
+  views, and `make cell-tables` the specification's per-unit tables.
 - Tools: the sign-off command `signoff`, the open tools and the team's
   synthesis, layout, simulation and equivalence tools under Building and
   testing; `tools/README.rst` gives their versions and the step each runs.
