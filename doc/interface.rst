@@ -126,14 +126,14 @@ chosen freely by the host and comes back unchanged in the query's result.
 Results of one engine can leave in a different order from their queries, so
 the host matches a result to its query by tag and key.
 
-========  =====  ================================================
-op        Name   Action
-========  =====  ================================================
-0         SEARCH Return the value stored with the key
-1         INSERT Store the value with the key, replacing an older value
-2         DELETE Remove the key
-3 to 7    (none) Reserved, answered with ERROR
-========  =====  ================================================
+========  =======  ================================================
+op        Name     Action
+========  =======  ================================================
+0         SEARCH   Return the value stored with the key
+1         INSERT   Store the value with the key, replacing an older value
+2         DELETE   Remove the key
+3 to 7    (none)   Reserved, answered with ERROR
+========  =======  ================================================
 
 =======  =====  ==========================================================
 status   Name   Meaning

@@ -166,15 +166,15 @@ the clock in scan shift, like the dividers.
 Crossbar links
 ~~~~~~~~~~~~~~
 
-=====================  ======  ====================================================
-Link                   Beats   Payload
-=====================  ======  ====================================================
-xreq (update request)  2 x 78  ``{op[2:0], index[23:0], tag[7:0], value[55:0], key[63:0]}``
-                               (155 bits), bits 154 to 77 in the first beat and
-                               ``{1'b0, bits 76 to 0}`` in the second
-xres (update result)   2 x 65  Result record, bits 129 to 65 first
-bc (broadcast)         2 x 256 Bucket halves, with ``index`` and ``entry`` in both beats
-=====================  ======  ====================================================
+=====================  ========  ====================================================
+Link                   Beats     Payload
+=====================  ========  ====================================================
+xreq (update request)  2 x 78    ``{op[2:0], index[23:0], tag[7:0], value[55:0], key[63:0]}``
+                                 (155 bits), bits 154 to 77 in the first beat and
+                                 ``{1'b0, bits 76 to 0}`` in the second
+xres (update result)   2 x 65    Result record, bits 129 to 65 first
+bc (broadcast)         2 x 256   Bucket halves, with ``index`` and ``entry`` in both beats
+=====================  ========  ====================================================
 
 ``xreq_out_dest`` is ``index[1:0]``. The top adds the source engine as
 ``xreq_in_origin`` and ``bc_in_owner``. ``xres_out_dest`` is the origin of the
@@ -210,22 +210,22 @@ Owner update unit
 issues their reads, collects the write acknowledgements and sends each
 update's result back to its origin.
 
-=================  ===  =====================================================
-Port               Dir  Function
-=================  ===  =====================================================
-xreq_in_*          in   Update requests from the crossbar, through the engine
-xreq_in_ready      out  Room for two more requests
-rd_request_valid   out  A table entry wants its bucket read
-rd_request_context out  Its 160-bit read context, with ``update`` = 1
-rd_request_taken   in   The read port takes the request this cycle
-done_valid         in   The compare stage has finished an update
-done_entry         in   Its table entry
-done_result        in   Its 130-bit result
-done_written       in   1 if the bucket was broadcast to the four replicas
-ack_in_*           in   Write acknowledgements, one lane for each replica
-xres_out_*         out  Update results to the origin
-xres_out_grant     in   From the crossbar
-=================  ===  =====================================================
+===================  ===  =====================================================
+Port                 Dir  Function
+===================  ===  =====================================================
+xreq_in_*            in   Update requests from the crossbar, through the engine
+xreq_in_ready        out  Room for two more requests
+rd_request_valid     out  A table entry wants its bucket read
+rd_request_context   out  Its 160-bit read context, with ``update`` = 1
+rd_request_taken     in   The read port takes the request this cycle
+done_valid           in   The compare stage has finished an update
+done_entry           in   Its table entry
+done_result          in   Its 130-bit result
+done_written         in   1 if the bucket was broadcast to the four replicas
+ack_in_*             in   Write acknowledgements, one lane for each replica
+xres_out_*           out  Update results to the origin
+xres_out_grant       in   From the crossbar
+===================  ===  =====================================================
 
 Rules of the in-flight table:
 

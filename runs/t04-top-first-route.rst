@@ -82,13 +82,13 @@ report's 255 gcells) and at the mouths of the SRAM channels (28), two
 tracks over at most. Clock figures of the final database, at the register
 and macro pins with derates (the divided clocks counted from the pin):
 
-======  ===================  ===================  ==========  ==========
-Clock   Latency at SS (ps)   Latency at FF (ps)   Spread SS   Spread FF
-======  ===================  ===================  ==========  ==========
-clk_core  301.9 to 534.9     186.6 to 341.5       232.9       154.9
-clk_mem   438.2 to 534.3     263.2 to 322.0       96.1        58.8
-clk_cfg   453.2 to 530.9     279.2 to 324.4       77.7        45.2
-======  ===================  ===================  ==========  ==========
+=========  ===================  ===================  ==========  ==========
+Clock      Latency at SS (ps)   Latency at FF (ps)   Spread SS   Spread FF
+=========  ===================  ===================  ==========  ==========
+clk_core     301.9 to 534.9     186.6 to 341.5       232.9       154.9
+clk_mem      438.2 to 534.3     263.2 to 322.0       96.1        58.8
+clk_cfg      453.2 to 530.9     279.2 to 324.4       77.7        45.2
+=========  ===================  ===================  ==========  ==========
 
 The low end of ``clk_core`` is the engines' clock pins, whose own tree adds
 140 to 190 ps inside. The SRAMs were clocked at 426 to 532 ps at SS, and

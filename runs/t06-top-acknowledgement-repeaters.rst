@@ -33,18 +33,18 @@ The last end is one bit of the broadcast bus into engine 0::
 
 The raw core reset now meets its bound at engine 3 with 51.7 ps to spare.
 
-===============================  ====================
-Figure                           t06
-===============================  ====================
-Setup WNS, TNS at SS             -2.5 ps, -2.5 ps
-Hold WNS at SS, FF               +17.9 ps, +7.9 ps
-Setup WNS at FF                  +207.7 ps
-Global route overflow            359 tracks over the adjusted capacity on 346 gcell edges, none over the tracks
-Router violations, antennas      0, 0
-Cells (without fill and taps)    95,785
-Cell area with SRAMs             110,527 um2
-Pins over the Liberty slew limit 7
-===============================  ====================
+=================================  ====================
+Figure                             t06
+=================================  ====================
+Setup WNS, TNS at SS               -2.5 ps, -2.5 ps
+Hold WNS at SS, FF                 +17.9 ps, +7.9 ps
+Setup WNS at FF                    +207.7 ps
+Global route overflow              359 tracks over the adjusted capacity on 346 gcell edges, none over the tracks
+Router violations, antennas        0, 0
+Cells (without fill and taps)      95,785
+Cell area with SRAMs               110,527 um2
+Pins over the Liberty slew limit   7
+=================================  ====================
 
 Clock arrival at the registers alone, with the 5% derates (so the spread
 holds about 50 ps of derate):

@@ -33,16 +33,16 @@ Causes and fixes
 - Constant and unread ports and the engines' scan inputs got ``[[allow]]``
   and ``[[inserted]]`` entries.
 
-=============================  ========  ========  ========
-Figure                         trial 1   trial 2   trial 3
-=============================  ========  ========  ========
-Setup WNS, func SS             +6.5 ps   +6.2 ps   +31.9 ps
-Hold WNS, func FF              +7.7 ps   +9.5 ps   +9.9 ps
-Setup WNS, shift SS            +73.1 ps  +86.9 ps  +117.1 ps
-Hold WNS, shift FF             -7.5 ps   +9.5 ps   +8.5 ps
-IR drop VDD, VSS               not run   1.78%, 1.59%  0.78%, 0.79%
-Structure                      failed    passed    passed
-=============================  ========  ========  ========
+=============================  ========  =============  ========
+Figure                         trial 1   trial 2        trial 3
+=============================  ========  =============  ========
+Setup WNS, func SS             +6.5 ps   +6.2 ps        +31.9 ps
+Hold WNS, func FF              +7.7 ps   +9.5 ps        +9.9 ps
+Setup WNS, shift SS            +73.1 ps  +86.9 ps       +117.1 ps
+Hold WNS, shift FF             -7.5 ps   +9.5 ps        +8.5 ps
+IR drop VDD, VSS               not run   1.78%, 1.59%       0.78%, 0.79%
+Structure                      failed    passed         passed
+=============================  ========  =============  ========
 
 Trial 3 (the committed grid) had 97,772 cells and no router violations.
 Sign-off's whole-run audits of the constraints (``sdc``, ``constrained``,

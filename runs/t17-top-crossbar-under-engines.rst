@@ -24,16 +24,16 @@ Placement met but for the raw reset path (-49.2 ps) and the core reset to
 with 24,059 tracks over (``GRT-0116``), at most 10 on one edge. The
 overflowing gcells by band:
 
-===========  ==========  ======  ===========
-Band         Direction   Gcells  Tracks over
-===========  ==========  ======  ===========
-SRAMs        east-west   3,738   6,195
-SRAMs        north-south 3,130   5,852
-crossbar     east-west   3,993   9,550
-crossbar     north-south 550     905
-engines      east-west   212     217
-engines      north-south 1,005   1,323
-===========  ==========  ======  ===========
+===========  ============  ======  ===========
+Band         Direction     Gcells  Tracks over
+===========  ============  ======  ===========
+SRAMs        east-west     3,738   6,195
+SRAMs        north-south   3,130   5,852
+crossbar     east-west     3,993   9,550
+crossbar     north-south   550     905
+engines      east-west     212     217
+engines      north-south   1,005   1,323
+===========  ============  ======  ===========
 
 In the map (red east-west, blue north-south; the lines are the band
 edges) the SRAM band's overflow is in the response FIFOs' logic channels,

@@ -35,16 +35,16 @@ Placement and the clock tree met timing. The router converged to 2,395
 tracks over on 2,170 gcell edges, with no edge short of tracks, against
 24,059 in t17:
 
-===========  ==========  ======  ===========
-Band         Direction   Gcells  Tracks over
-===========  ==========  ======  ===========
-SRAMs        east-west   23      23
-SRAMs        north-south 352     405
-crossbar     east-west   1,021   1,473
-crossbar     north-south 336     420
-engines      east-west   20      20
-engines      north-south 54      54
-===========  ==========  ======  ===========
+===========  ============  ======  ===========
+Band         Direction     Gcells  Tracks over
+===========  ============  ======  ===========
+SRAMs        east-west     23      23
+SRAMs        north-south   352     405
+crossbar     east-west     1,021   1,473
+crossbar     north-south   336     420
+engines      east-west     20      20
+engines      north-south   54      54
+===========  ============  ======  ===========
 
 .. image:: images/t18-congestion.png
 

@@ -29,14 +29,14 @@ Placement and the clock tree came close to met timing. The global route
 did not converge: after its extra passes 3,791 tracks were still over,
 seven times the 533 of t21. The congestion map by band:
 
-===========  ==========  ======  ===========
-Band         Direction   Gcells  Tracks over
-===========  ==========  ======  ===========
-SRAMs        east-west   524     573
-SRAMs        north-south 9       9
-engines      east-west   6       6
-crossbar     east-west   2,076   3,203
-===========  ==========  ======  ===========
+===========  ============  ======  ===========
+Band         Direction     Gcells  Tracks over
+===========  ============  ======  ===========
+SRAMs        east-west     524     573
+SRAMs        north-south   9       9
+engines      east-west     6       6
+crossbar     east-west     2,076   3,203
+===========  ============  ======  ===========
 
 .. image:: images/t22-congestion.png
 
