@@ -764,7 +764,10 @@ which the testbench never has, so no run of it fails. The memory reset
 bench fails on the same fault planted in every channel (``make
 memory-reset-fails``). Release 1.1's draw had caught 20 of 20 at the top
 (run r02), so the top's control figure at the release bars is one under
-release 1.1's.
+release 1.1's. With the memory reset bench counted, as a run without the
+release bars counts it, the top's check caught 30 of 30 and 20 of 20, with
+100% of lines (859 of 859) and of branches (352 of 352), in CI's function
+step on commit aab46fa.
 
 At the top the turnovers of ``update_heavy`` catch an inverted allocation
 of entry 12 in the owner's age order, which survived when the top caught 28

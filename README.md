@@ -211,14 +211,12 @@ the team's synthesis, layout, simulation and equivalence tools, which
 `.ci/run` installs the system packages that the checks use.
 `scripts/ci.sh` runs its independent steps side by side: both levels'
 function checks, the small checks in a row, and the engine's flow
-followed by its early run beside the top's synthesis and early run. Its
-last run here (commit f7206af, release 1.1, a clean clone, empty HOME)
-passed its 13 steps in 10 minutes on 15 cores, with nothing beside it.
-The two steps of the scan broadcast bench (`scan_broadcast` and
-`scan_broadcast_fails`) came later and passed on their own on a clean
-clone with an empty HOME (commit 2d1eb2d), in 21 s each, and so did the
-two steps of the bank gates bench (`bank_gates` and `bank_gates_fails`,
-commit 33cd303), in 6 and 5 s.
+followed by its early run beside the top's synthesis, equivalence and
+early run. Its last run here (commit aab46fa, release 1.2, a clean clone,
+empty HOME) passed its 20 steps in 551 s on 15 cores, with nothing beside
+it. In that run the top's function step counted the memory reset bench,
+as a run without the release bars does: 30 of 30 and 20 of 20 mutants,
+and 100% of lines and branches.
 
 Other targets:
 
