@@ -92,7 +92,8 @@ a neighbour after the late events, for the top's setup margin
     SRAM against a read register of its channel. Trial run t38 put that
     stage back on its own leaf: skew 74.4 ps and crossing skew 48.8 ps,
     but sign-off's setup fell to +22.5 ps on a crossbar link, under t21's
-    margin, so it is not released.
+    margin, so it is not released. The other plans for these limits, the
+    SRAMs' own branches and the bus registers' clock, were not tried.
   - The top's mutant check catches 19 of 20 control mutants at the release
     bars, one under release 1.1: the draw took a bit of the write side's
     new owed-count step, which matters only at a memory reset with writes
