@@ -30,8 +30,8 @@ The layouts are those of runs e10 and t37, which r04 rebuilt byte for
 byte. Later commits add the bench of a memory reset with writes owed, an
 extra bench of the top that release runs do not count, the record of the
 trial run t38, documents and the sign-off record (`runs/signoff.csv`,
-renewed from r04's record runs). The RTL has changed four times since its
-freeze, twice in this release: the channels' write banks load through
+renewed from r04's record runs). The RTL changed after its freeze twice
+in this release: the channels' write banks load through
 clock gates, for the top's utilization, and the write side's counts choose
 a neighbour after the late events, for the top's setup margin
 (specification, section RTL freeze).
@@ -152,8 +152,8 @@ layouts that r04 rebuilt.
 | Routing layers | engine M6 with a third of M6 left, top M7 | engine bands 33.9% of M6 (16 bands); top to M7 | r04 (d360d5c), floorplan check |
 | Static IR drop | 1% engine, 2% top | engine 0.46%; top 1.35%, with each engine at its own run's 28.9 mW | r04 (d360d5c) |
 | DRC, LVS | clean | clean at both levels: DRC with 0 judged markers on the windows that sign-off draws (39 of 195 for the engine, 297 of 1,485 for the top); LVS traced to the cells' pins | r04 (d360d5c) |
-| Mutants | 26 of 30, 14 of 20 control | engine 28 of 30 and 19 of 20 at the release bars (29 and 20 with the engine-alone bench); top 30 of 30 and 19 of 20 at the release bars | r04 (d360d5c) |
-| Coverage | 90% lines and branches | engine 100% and 100%; top 99.8% and 99.7% | r04 (d360d5c) |
+| Mutants | 26 of 30, 14 of 20 control | engine 28 of 30 and 19 of 20 at the release bars (29 and 20 with the engine-alone bench); top 30 of 30 and 19 of 20 at the release bars (20 of 20 with the memory reset bench, CI on aab46fa) | r04 (d360d5c) |
+| Coverage | 90% lines and branches | engine 100% and 100%; top 99.8% and 99.7% (100% and 100% with the memory reset bench, CI on aab46fa) | r04 (d360d5c) |
 | Power in the workload, TT | none set | engine 28.9 mW; top 286.8 mW with the engines (292.7 mW in release 1.1) | r04 (d360d5c) |
 | Cells | planned in the specification's size section (the requirements' 26,000 an engine, 14,000 top and 118,000 in all gave way to it) | 51,734 an engine and 29,600 top synthesized; 60,703 an engine and 92,026 top placed; by unit in `make cell-tables`, by kind in run t37 | r04 (d360d5c) |
 
