@@ -86,8 +86,10 @@ module hte_channel_write
   // The move is decided on clk_core state and AXI registers only, because
   // the AXI inputs arrive too late in the clk_mem cycle for a core register.
   // It also waits while the clk_mem side still sees a core reset, or the
-  // write would be counted as stale and never acknowledged.
-  assign take = full && !aw_valid && !w_valid && mem_rst_n && !core_reset_mem && !flushing;
+  // write would be counted as stale and never acknowledged. A move in the
+  // first core cycles of a memory reset is lost with the AW register, and the
+  // flush answers that write like any other that is owed.
+  assign take = full && !aw_valid && !w_valid && !core_reset_mem && !flushing;
   assign take_now = take && !first_half;
 
   // collect buffer

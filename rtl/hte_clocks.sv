@@ -3,8 +3,8 @@
 // clk_mem (one core edge in two) and clk_cfg (one in four) out of the switched
 // core tree. In scan shift the switch hands the tree to clk_scan and the gates
 // pass it through their test enable. Each reset is asserted asynchronously and
-// released in its own clock, and is also carried to the domains that must see
-// it.
+// released in its own clock. Copies that assert and release on a clock edge
+// carry it to the logic of other domains.
 module hte_clocks (
   // pins
   input  logic clk_core,
@@ -134,17 +134,21 @@ module hte_clocks (
   );
 
   // resets carried across
-  // Each one asserts at once, so a short pulse is never missed by a slower
-  // clock, and releases after the source domain has released. The memory
-  // reset needs five core stages for that, because its own synchronizer
-  // releases up to four core edges after the pin.
-  hte_reset_sync u_core_reset_mem (
+  // These copies feed logic that the reset does not clear, so they change
+  // only at a clock edge, two edges after the pin falls. An asynchronous
+  // assertion would reach registers that must agree at different points of
+  // their cycle. Each copy releases after its source domain, so the memory
+  // reset's copies on the core tree need five stages, because its own
+  // synchronizer releases up to four core edges after the pin. The register
+  // side's copies run on the core tree, which sets the status flags sooner
+  // than clk_cfg would.
+  hte_reset_carry u_core_reset_mem (
     .clk         (clk_mem),
     .rst_async_n (rst_core_n),
     .rst_n       (core_reset_mem_n)
   );
 
-  hte_reset_sync #(
+  hte_reset_carry #(
     .STAGES (5)
   ) u_mem_reset_core (
     .clk         (clk_tree),
@@ -152,14 +156,16 @@ module hte_clocks (
     .rst_n       (mem_reset_core_n)
   );
 
-  hte_reset_sync u_core_reset_cfg (
-    .clk         (clk_cfg),
+  hte_reset_carry u_core_reset_cfg (
+    .clk         (clk_tree),
     .rst_async_n (rst_core_n),
     .rst_n       (core_reset_cfg_n)
   );
 
-  hte_reset_sync u_mem_reset_cfg (
-    .clk         (clk_cfg),
+  hte_reset_carry #(
+    .STAGES (5)
+  ) u_mem_reset_cfg (
+    .clk         (clk_tree),
     .rst_async_n (rst_mem_n),
     .rst_n       (mem_reset_cfg_n)
   );

@@ -7,12 +7,18 @@
 // broadcast, which runs to all four engines, and the write acknowledgements
 // are registered once in between. The broadcast has a bus register on each
 // side of the row, each fed by its own two engines, so a bucket crosses the
-// middle of the row once.
+// middle of the row once. While BASE changes, update requests are held back
+// from the owners, and the updates still at each owner are counted until the
+// last one has sent its result.
 module hte_crossbar
   import hte_pkg::*;
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+
+  // updates held back while BASE changes
+  input  logic                                  update_hold,
+  output logic                                  updates_idle,
 
   // update requests
   input  logic [ENGINES-1:0]                    xreq_out_valid,
@@ -78,6 +84,52 @@ module hte_crossbar
   logic               bc_west_owner_q;
   logic [1:0]         bc_east_owner_q;
 
+  localparam int COUNT_BITS = ENTRY_BITS + 1;
+
+  logic                                  hold_mid;
+  logic                                  hold_q;
+  logic                                  hold_seen;
+  logic                                  idle_q;
+  logic [ENGINES-1:0]                    xreq_open;
+  logic [ENGINES-1:0]                    arrived;
+  logic [ENGINES-1:0]                    answered;
+  logic [ENGINES-1:0][COUNT_BITS-1:0]    at_owner;
+  logic [ENGINES-1:0]                    owner_empty;
+
+  // update hold
+  // The hold comes from the register port in two stages and closes every
+  // owner's request input. A request granted in the cycle before it closed
+  // still arrives, so the counts are judged one edge later.
+  always_ff @(posedge clk) begin
+    hold_mid <= update_hold;
+    hold_q <= hold_mid;
+    hold_seen <= hold_q;
+  end
+
+  assign xreq_open = xreq_in_ready & ~{ENGINES{hold_q}};
+
+  // updates at each owner
+  // An owner takes an entry for every first beat that reaches it and frees
+  // it once the result's first beat is granted, after its last write.
+  for (genvar owner = 0; owner < ENGINES; owner++) begin : g_owner
+    assign arrived[owner] = xreq_in_valid[owner] & xreq_in_first[owner];
+    assign answered[owner] = xres_out_valid[owner] & xres_out_first[owner] & xres_out_grant[owner];
+    assign owner_empty[owner] = at_owner[owner] == '0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        at_owner[owner] <= '0;
+      end else begin
+        at_owner[owner] <= at_owner[owner] + COUNT_BITS'(arrived[owner]) - COUNT_BITS'(answered[owner]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    idle_q <= hold_seen & (&owner_empty);
+    updates_idle <= idle_q;
+  end
+
   // update request switch
   hte_crossbar_switch #(
     .WIDTH (XREQ_BEAT_BITS)
@@ -93,7 +145,7 @@ module hte_crossbar
     .in_first  (xreq_in_first),
     .in_source (xreq_in_origin),
     .in_data   (xreq_in_data),
-    .in_ready  (xreq_in_ready)
+    .in_ready  (xreq_open)
   );
 
   // update result switch

@@ -2,8 +2,11 @@
 // cycle after the request. An access to BASE or MATRIX is handed to the core
 // side, which is held in reset with the engines, puts a write on the
 // configuration bus through a register stage beside each engine and reports
-// back only when the engines must have applied it. clk_cfg and clk_core are
-// synchronous, so the handshake between them needs no synchronizer.
+// back only when the engines must have applied it. A BASE write first holds
+// the updates back from their owners and waits until none is left at an
+// owner, so that no update reads at one BASE and writes at another. clk_cfg
+// and clk_core are synchronous, so the handshake between them needs no
+// synchronizer.
 module hte_regs
   import hte_pkg::*;
 (
@@ -19,6 +22,10 @@ module hte_regs
   input  logic                  mem_reset_cfg,
   input  logic                  cfg_phase,
   input  logic [ENGINES-1:0]    write_error,
+
+  // updates held back from the owners while BASE changes
+  output logic                  update_hold,
+  input  logic                  updates_idle,
 
   // register port
   input  logic                  cfg_req,
@@ -75,6 +82,10 @@ module hte_regs
   logic [ENGINES-1:0][INDEX_BITS-1:0] cfg_data_mid;
   logic [ENGINES-1:0]       error_hold;
   logic [ADDR_BITS-BASE_LOW_BITS-1:0] base_high;
+  logic                     base_write;
+  logic [2:0]               hold_age;
+  logic                     idle_seen;
+  logic                     base_ready;
 
   // address decode
   assign hit_id = cfg_addr[15:2] == 14'h0000;
@@ -88,7 +99,7 @@ module hte_regs
   assign idle = ~pending & ~ack;
   assign start_local = idle & cfg_req & ~hit_base & ~hit_matrix;
   assign start_core = idle & cfg_req & (hit_base | hit_matrix);
-  assign core_complete = pending & core_done & rst_n;
+  assign core_complete = pending & core_done;
 
   always_ff @(posedge clk_cfg) begin
     if (!cfg_rst_n) begin
@@ -163,12 +174,29 @@ module hte_regs
     end
   end
 
+  // BASE write hold
+  // The hold takes three edges to reach the crossbar and the idle flag three
+  // more to come back, so the flag counts only once the hold is seven edges
+  // old. An earlier flag may still be that of the last BASE write.
+  assign base_write = pending & access_write & access_base;
+  assign base_ready = ~base_write | (hold_age == 3'd7 & idle_seen);
+
+  always_ff @(posedge clk) begin
+    update_hold <= base_write;
+    idle_seen <= updates_idle;
+    if (!update_hold) begin
+      hold_age <= '0;
+    end else if (hold_age != 3'd7) begin
+      hold_age <= hold_age + 3'd1;
+    end
+  end
+
   // core side of BASE and MATRIX accesses
   // A row reaches the engines' ports two edges after it leaves here, and an
   // engine writes it two edges later. core_done rises five edges after the
   // row left, so cfg_ack comes at least two edges after the last engine has
-  // written it.
-  assign issue = pending & ~core_busy & rst_n;
+  // written it. Nothing is issued while the core side sees a core reset.
+  assign issue = pending & ~core_busy & ~core_reset_cfg & base_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -183,7 +211,7 @@ module hte_regs
         settle <= '0;
         core_done <= 1'b0;
       end else if (!core_busy) begin
-        core_busy <= 1'b1;
+        core_busy <= issue;
       end else if (!core_done) begin
         settle <= settle + 3'd1;
         core_done <= settle == 3'd4;

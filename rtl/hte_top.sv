@@ -148,6 +148,8 @@ module hte_top
   logic [ENGINES-1:0][INDEX_BITS-1:0]     cfg_data;
   logic [ADDR_BITS-1:0]                   base;
   logic [ENGINES-1:0]                     write_error;
+  logic                                   update_hold;
+  logic                                   updates_idle;
 
   // engine to channel
   logic [ENGINES-1:0]                     rd_valid;
@@ -256,6 +258,8 @@ module hte_top
     .mem_reset_cfg   (mem_reset_cfg),
     .cfg_phase       (cfg_phase),
     .write_error     (write_error),
+    .update_hold     (update_hold),
+    .updates_idle    (updates_idle),
     .cfg_req         (cfg_req),
     .cfg_we          (cfg_we),
     .cfg_addr        (cfg_addr),
@@ -272,6 +276,8 @@ module hte_top
   hte_crossbar u_crossbar (
     .clk            (clk_tree),
     .rst_n          (core_rst_n),
+    .update_hold    (update_hold),
+    .updates_idle   (updates_idle),
     .xreq_out_valid (xreq_out_valid),
     .xreq_out_first (xreq_out_first),
     .xreq_out_dest  (xreq_out_dest),

@@ -74,11 +74,11 @@ set engine_chains 4
 set scan_strips 2
 set scan_tail 2
 set scan_exclude {u_clocks.phase* u_clocks.started* u_clocks.mem_enable* u_clocks.cfg_enable* u_clocks.u_switch.*}
-set scan_no_chain_end {*first_stage*}
+set scan_no_chain_end {*first_stage* *sampled\[0\]*}
 
 # Placement
 set place_density 0.60
 
 # Last stage of the memory reset's synchronizer in the core domain, which
 # feeds all four channels
-set memory_reset_sync u_clocks.u_mem_reset_core.stages\[4\]\$_DFF_PN0_
+set memory_reset_sync u_clocks.u_mem_reset_core.sampled\[1\]\$_DFF_P_

@@ -1,4 +1,4 @@
-// The channel write side with enable multiplexers, as of release 1.1
+// The channel write side with enable multiplexers in place of the gated banks
 module hte_channel_write_enables
   import hte_pkg::*;
 (
@@ -72,7 +72,7 @@ module hte_channel_write_enables
   // the AXI inputs arrive too late in the clk_mem cycle for a core register.
   // It also waits while the clk_mem side still sees a core reset, or the
   // write would be counted as stale and never acknowledged.
-  assign take = full && !aw_valid && !w_valid && mem_rst_n && !core_reset_mem && !flushing;
+  assign take = full && !aw_valid && !w_valid && !core_reset_mem && !flushing;
   assign take_now = take && !first_half;
 
   // collect buffer

@@ -84,6 +84,9 @@ module hte_clocks_tb;
   bit      core_reset_cfg_seen = 1'b0;
   bit      mem_reset_core_seen = 1'b0;
   bit      mem_reset_cfg_seen = 1'b0;
+  int      core_pin_tree_edges = 0;
+  int      core_pin_mem_edges = 0;
+  int      mem_pin_tree_edges = 0;
 
   // time through a real variable, which both simulators scale alike
   function automatic longint now_ps();
@@ -243,13 +246,16 @@ module hte_clocks_tb;
       end
     end
 
-    // resets reach the other domains no later than their own
+    // carried resets assert two edges of their clock after the pin
     if (outputs_known) begin
-      if (core_rst_n === 1'b0 && (core_reset_mem !== 1'b1 || core_reset_cfg !== 1'b1)) begin
-        fail("core reset not seen in the memory or register domain");
+      if (core_pin_mem_edges >= 2 && core_reset_mem !== 1'b1) begin
+        fail("core reset not carried to clk_mem two clk_mem edges after the pin");
       end
-      if (mem_rst_n === 1'b0 && (mem_reset_core !== 1'b1 || mem_reset_cfg !== 1'b1)) begin
-        fail("memory reset not seen in the core or register domain");
+      if (core_pin_tree_edges >= 2 && core_reset_cfg !== 1'b1) begin
+        fail("core reset not carried to the register side two core edges after the pin");
+      end
+      if (mem_pin_tree_edges >= 2 && (mem_reset_core !== 1'b1 || mem_reset_cfg !== 1'b1)) begin
+        fail("memory reset not carried to the core and register sides two core edges after the pin");
       end
       if (core_reset_mem === 1'b1) begin
         core_reset_mem_seen = 1'b1;
@@ -263,6 +269,54 @@ module hte_clocks_tb;
       if (mem_reset_cfg === 1'b1) begin
         mem_reset_cfg_seen = 1'b1;
       end
+    end
+  end
+
+  // pin low time in edges of the carrying clocks
+  always @(posedge clk_tree) begin
+    core_pin_tree_edges = rst_core_n === 1'b0 ? core_pin_tree_edges + 1 : 0;
+    mem_pin_tree_edges = rst_mem_n === 1'b0 ? mem_pin_tree_edges + 1 : 0;
+  end
+
+  always @(posedge clk_mem) begin
+    core_pin_mem_edges = rst_core_n === 1'b0 ? core_pin_mem_edges + 1 : 0;
+  end
+
+  // Carried resets change only at an edge of their own clock, and release
+  // no earlier than the reset of their source domain.
+  always @(core_reset_mem) begin
+    if (outputs_known && now_ps() != mem_rise_ps) begin
+      fail("core_reset_mem changed between clk_mem edges");
+    end
+    if (outputs_known && core_reset_mem === 1'b0 && core_rst_n !== 1'b1) begin
+      fail("core_reset_mem released before the core domain");
+    end
+  end
+
+  always @(core_reset_cfg) begin
+    if (outputs_known && now_ps() != tree_rise_ps) begin
+      fail("core_reset_cfg changed between core edges");
+    end
+    if (outputs_known && core_reset_cfg === 1'b0 && core_rst_n !== 1'b1) begin
+      fail("core_reset_cfg released before the core domain");
+    end
+  end
+
+  always @(mem_reset_core) begin
+    if (outputs_known && now_ps() != tree_rise_ps) begin
+      fail("mem_reset_core changed between core edges");
+    end
+    if (outputs_known && mem_reset_core === 1'b0 && mem_rst_n !== 1'b1) begin
+      fail("mem_reset_core released before the memory domain");
+    end
+  end
+
+  always @(mem_reset_cfg) begin
+    if (outputs_known && now_ps() != tree_rise_ps) begin
+      fail("mem_reset_cfg changed between core edges");
+    end
+    if (outputs_known && mem_reset_cfg === 1'b0 && mem_rst_n !== 1'b1) begin
+      fail("mem_reset_cfg released before the memory domain");
     end
   end
 
