@@ -17,6 +17,7 @@ SIGNOFF_FLAGS ?=
   top-clock top-route top-eco top-final signoff-top check-flat check-flat-fails \
   signoff check-final count-cells count-cells-fails handoff handoff-fails \
   cell-tables cell-tables-fails scan-broadcast scan-broadcast-fails bank-gates bank-gates-fails \
+  check-reset-data check-reset-data-fails base-switch base-switch-fails \
   memory-reset memory-reset-fails
 all: place pictures check-floorplan
 
@@ -382,7 +383,8 @@ check-final: $(ENGINE)/final.def $(TOP)/final.def
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -j 2 signoff-engine top-final || { echo "make signoff: signoff-engine or top-final failed"; status=1; }; \
-	for target in signoff-top check-flat check-final check-floorplan check-flat-fails check-vt-fails; do \
+	for target in signoff-top check-flat check-final check-floorplan check-reset-data check-flat-fails check-vt-fails \
+	    check-reset-data-fails; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
 	done; exit $$status
 
@@ -546,6 +548,30 @@ memory-reset-fails:
 	    || { echo "no check of the bench failed in $$log"; exit 1; }; \
 	done
 	@echo "the memory reset bench failed both runs on the fault $(RESET_FAULT), each on its own check"
+
+# Registers that sample an asynchronously asserted reset as data, in the
+# synthesized netlists of both levels
+check-reset-data: $(LEVELS:%=$(BUILD)/%/synth.v)
+	python3 scripts/check_reset_data.py $(BUILD)/hte_top/synth.v $(BUILD)/hte_engine/synth.v \
+	  --liberty $(SLOW_LIBS) $(SRAM_LIBS)
+
+# The reset data check must fail on a hand-made netlist whose one fault is a
+# clk_mem register that takes the core reset synchronizer's output, and pass
+# the legal uses beside it, not fail for a file that it can't read.
+RESET_DATA_FAULT := FAIL drop_count[0] (D on clk_mem): takes core_q1 (stages[1] of u_clocks.u_core_reset), the reset of clk_tree
+check-reset-data-fails:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/check_reset_data.py tests/cases/reset_data_bad.v --liberty $(SLOW_LIBS) $(SRAM_LIBS) \
+	    > $(BUILD)/reset_data_bad.txt 2>&1; then \
+	  cat $(BUILD)/reset_data_bad.txt; echo "check_reset_data.py passed a bad netlist"; exit 1; \
+	fi
+	@grep FAIL $(BUILD)/reset_data_bad.txt
+	@grep -q -F "$(RESET_DATA_FAULT)" $(BUILD)/reset_data_bad.txt \
+	  || { echo "check_reset_data.py missed the fault"; exit 1; }
+	@test $$(grep -c '^    FAIL ' $(BUILD)/reset_data_bad.txt) -eq 1 \
+	  || { echo "check_reset_data.py failed more than the one fault"; exit 1; }
+	@! grep -q '^ERROR' $(BUILD)/reset_data_bad.txt
+	@echo "check_reset_data.py failed the bad netlist on its one fault"
 
 check-reset-x-netlist: $(BUILD)/hte_top/placed.def $(BUILD)/hte_engine/placed.def
 	tests/reset_x/run.sh --netlist $(BUILD)/hte_top/placed.v --engine $(BUILD)/hte_engine/placed.v
