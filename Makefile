@@ -495,6 +495,33 @@ scan-broadcast-fails:
 	done
 	@echo "the scan broadcast bench failed both runs on the fault $(SCAN_FAULT), on stale writes"
 
+# BASE writes while updates are between their owner's read and their writes
+base-switch:
+	tests/base_switch/run.sh $(BUILD)/base_switch
+
+# The bench must fail both runs, on its own checks, on a copy of the RTL with
+# a fault in the hold of updates during a BASE write. The default fault takes
+# the owners as idle as soon as the hold starts, so BASE changes under the
+# updates at the owners.
+SWITCH_FAULT ?= idle_at_once
+SWITCH_FAULT_DIR := $(BUILD)/base_switch_fault
+base-switch-fails:
+	@tests/base_switch/plant_fault.sh $(SWITCH_FAULT) $(SWITCH_FAULT_DIR)
+	@if RTL_ROOT=$(abspath $(SWITCH_FAULT_DIR)) tests/base_switch/run.sh $(SWITCH_FAULT_DIR)/bench \
+	    > $(SWITCH_FAULT_DIR)/run.txt 2>&1; then \
+	  cat $(SWITCH_FAULT_DIR)/run.txt; echo "the BASE switch bench passed the fault $(SWITCH_FAULT)"; exit 1; \
+	fi
+	@cat $(SWITCH_FAULT_DIR)/run.txt
+	@! grep -q -e '^PASS' -e '^FAIL build' $(SWITCH_FAULT_DIR)/run.txt \
+	  || { echo "the BASE switch bench did not fail every run on the fault $(SWITCH_FAULT)"; exit 1; }
+	@test $$(grep -c '^FAIL +seed' $(SWITCH_FAULT_DIR)/run.txt) -eq 2 \
+	  || { echo "the BASE switch bench did not fail both runs on the fault $(SWITCH_FAULT)"; exit 1; }
+	@for log in $(SWITCH_FAULT_DIR)/bench/seed_*.log; do \
+	  grep -v '^- ' $$log | tail -n 1 | grep -q '^BENCH FAIL: cycle' && grep -q '^ERROR cycle' $$log \
+	    || { echo "no check of the bench failed in $$log"; exit 1; }; \
+	done
+	@echo "the BASE switch bench failed both runs on the fault $(SWITCH_FAULT), each on its own check"
+
 # The channel write side's gated banks in lockstep with the enable multiplexers
 bank-gates:
 	tests/bank_gates/run.sh $(BUILD)/bank_gates

@@ -57,8 +57,9 @@ signoff_partial() {
 }
 
 steps=(reference signoff_top_function signoff_engine_function clocks reset_x scan_broadcast scan_broadcast_fails
-  memory_reset memory_reset_fails bank_gates bank_gates_fails
-  engine_flow engine_early top_synthesis top_equivalence top_early engine_vt vt_check_fails flat_check_fails count_cells_fails)
+  memory_reset memory_reset_fails base_switch base_switch_fails bank_gates bank_gates_fails
+  engine_flow engine_early top_synthesis top_equivalence top_reset_data top_early engine_vt vt_check_fails flat_check_fails
+  count_cells_fails reset_data_fails)
 
 # testbench on the RTL, with coverage and mutants
 step signoff_top_function signoff_partial "$logs/signoff_top_function" \
@@ -67,8 +68,8 @@ step signoff_engine_function signoff_partial "$logs/signoff_engine_function" \
   signoff/hte_engine.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_engine_function &
 
 # reference model, clocks and reset behaviour in four states, scan shift in a
-# broadcast, a memory reset with writes owed, the write banks' gates against
-# their enables, own checks on bad input
+# broadcast, a memory reset with writes owed, BASE writes during updates, the
+# write banks' gates against their enables, own checks on bad input
 {
   step reference python3 tests/test_reference.py
   step clocks tests/clocks/run.sh
@@ -77,17 +78,20 @@ step signoff_engine_function signoff_partial "$logs/signoff_engine_function" \
   step scan_broadcast_fails make --no-print-directory scan-broadcast-fails
   step memory_reset make --no-print-directory memory-reset
   step memory_reset_fails make --no-print-directory memory-reset-fails
+  step base_switch make --no-print-directory base-switch
+  step base_switch_fails make --no-print-directory base-switch-fails
   step bank_gates make --no-print-directory bank-gates
   step bank_gates_fails make --no-print-directory bank-gates-fails
   step vt_check_fails make --no-print-directory check-vt-fails
   step flat_check_fails make --no-print-directory check-flat-fails
   step count_cells_fails make --no-print-directory count-cells-fails
+  step reset_data_fails make --no-print-directory check-reset-data-fails
 } &
 
 # Engine flow through global placement, floorplan check and equivalence, then
 # what reads the placed engine: its SLVT share and constraints and taps, and
 # beside these the top's synthesis on the placed engine's views, its
-# equivalence with the RTL and the top's constraints
+# equivalence with the RTL, its resets used as data and the top's constraints
 {
   step engine_flow make --no-print-directory ci-flow
   after engine_flow engine_vt python3 scripts/check_vt.py build/hte_engine/placed.def
@@ -95,6 +99,7 @@ step signoff_engine_function signoff_partial "$logs/signoff_engine_function" \
     signoff/hte_engine.toml --early build/hte_engine/placed.def -j "$jobs" --out build/signoff/ci_engine_early &
   after engine_flow top_synthesis make --no-print-directory ENGINE_VIEWS_STAGE=placed build/hte_top/synth.v
   after top_synthesis top_equivalence make --no-print-directory ENGINE_VIEWS_STAGE=placed equivalence-top &
+  after top_synthesis top_reset_data make --no-print-directory ENGINE_VIEWS_STAGE=placed check-reset-data &
   after top_synthesis top_early signoff_partial "$logs/top_early" \
     signoff/hte_top.toml --early build/hte_top/synth.v -j "$jobs" --out build/signoff/ci_top_early
   wait
