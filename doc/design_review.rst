@@ -410,9 +410,14 @@ run.
      - A reset asserted just before a ``clk_mem`` edge while ``take`` is 1
        can leave ``aw_valid`` and ``w_valid`` disagreeing. This predates the
        clock gates, which make the AW and W load all or nothing.
-     - minor
-     - Not changed. It is listed as a weakness in the verification plan.
-     - No test.
+     - major
+     - The same cause reached the open-write and drop counts, the core
+       side's owed answers and the register port, and a disagreement there
+       loses data or hangs a port. Every reset that such logic reads is a
+       copy that changes only at a clock edge (Specification, section RTL
+       freeze, fifth change).
+     - ``make check-reset-data`` on the synthesized netlists, which fails
+       on the RTL before the change.
    * - V10
      - The specification and the shift constraints named only the divider
        gates as passing ``clk_scan``.

@@ -293,8 +293,12 @@ The block comes up in this order, which the testbench follows.
    ``rst_mem_n`` must be the reset that the memory controller sees on the
    four channels.
 #. Write ``BASE`` and the 64 ``MATRIX`` rows, which have no reset value, and
-   clear ``STATUS``.
-#. Clear every bucket of all four replicas to zero before the first query.
+   clear ``STATUS``. Its value before the clear depends on the order of
+   release, because a reset still asserted when the register port leaves its
+   own reset sets that reset's bits. It reads 0 when ``rst_cfg_n`` is released
+   at least one ``clk_cfg`` cycle after the other two.
+#. Write every bucket of all four replicas, the same in each, before the
+   first query (Godwit-HTE interface, section Bucket and slot).
 
 The four-state reset check on the final netlists passes the first three steps,
 and it fails when ``div_sync`` is left out or one reset is released before its
@@ -310,10 +314,10 @@ rst_core_n    Queries, results and updates in flight are lost and
               ``STATUS.CORE_RESET`` is set. The channels drop the responses
               still owed to the lost reads before they issue new ones.
               ``BASE`` and ``MATRIX`` are kept.
-rst_mem_n     The channels reset with the memory controller. Every read and
-              update waiting on a channel ends with ERROR, and
-              ``STATUS.MEM_RESET`` and every ``STATUS.STALE`` bit are set.
-              Traffic resumes by itself.
+rst_mem_n     The channels reset with the memory controller. Every search
+              and update with a read or write still unanswered on a
+              channel ends with ERROR, and ``STATUS.MEM_RESET`` and every
+              ``STATUS.STALE`` bit are set. Traffic resumes by itself.
 rst_cfg_n     The register port returns to idle and drops an access in
               progress without ``cfg_ack``. ``STATUS`` is cleared, and
               ``BASE``, ``MATRIX`` and traffic are untouched.
@@ -432,8 +436,9 @@ Throughput, latency and update rate
 Each engine issues at most one bucket read every two core cycles, one 64-byte
 read per ``clk_mem`` cycle on its channel. That is 562.5 million lookups a
 second for each engine, 2.25 billion for the block, and 36 GB/s of reads on
-each channel. The 256-entry FIFOs keep that rate up to 455 ns of memory read
-latency (Godwit-HTE specification, section Throughput and memory sizes).
+each channel. The engines' 256 read credits keep that rate up to 444 ns of
+memory read latency from AR to R beat (Godwit-HTE specification, section
+Throughput and memory sizes).
 
 .. list-table::
    :header-rows: 1

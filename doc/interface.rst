@@ -87,11 +87,14 @@ axi<e>_bready        out  1      Write response ready, held at 1 outside reset
 Reads and writes use one ID each, so the memory returns R beats in the order
 of their AR requests and B responses in the order of their AW requests. The
 block never issues more than 256 reads that have not returned. It makes no
-assumption about the order of a read and a write to the same address, and it
-issues no read of a bucket while one of its own writes to that bucket is
-outstanding (see `Ordering and visibility`_). AW and W of one write may be
-offered in either order, and the block offers both in the same ``clk_mem``
-cycle when it can.
+assumption about the order of a read and a write to the same address. The
+owner's read for an update never meets an outstanding write of its bucket,
+except after a core reset (see `Resets`_). A search or a reserved op reads
+its bucket on its own channel whether or not that channel's write of the
+bucket has been answered, and the memory must then return the bucket whole,
+either as it was before the write or as the write left it (see `Ordering and
+visibility`_). AW and W of one write may be offered in either order, and the
+block offers both in the same ``clk_mem`` cycle when it can.
 
 Register port
 ~~~~~~~~~~~~~
@@ -182,8 +185,10 @@ A bucket is 64 bytes and holds four 128-bit slots. Slot ``s`` occupies bits
 ``128*s + 127`` down to ``128*s`` of the AXI data word, and is laid out as
 ``{tag[7:0], value[55:0], key[63:0]}``. A slot's tag byte marks it as used.
 A slot is empty when its tag is 0x00. An INSERT writes 0x01 into the tag of a
-new slot, and other non-zero values are also read as used. The host must
-clear every bucket of every replica to zero before it starts traffic.
+new slot, and other non-zero values are also read as used. Before traffic
+the host writes every bucket of every replica, the same in all four. Slots
+that the host preloads may carry any non-zero tag, and every other slot is
+written as zero.
 
 Operations on a bucket
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -192,9 +197,11 @@ A slot matches when it is used and its key equals the query's key. Where
 several slots match, the lowest-numbered one counts.
 
 - SEARCH returns the value of the matching slot, or MISS.
-- INSERT with a matching slot replaces that slot's value. Otherwise it
-  writes the key and value into the lowest-numbered empty slot, or returns
-  FULL with no write when there is none.
+- INSERT with a matching slot replaces that slot's value and keeps its tag.
+  An INSERT of the value already stored returns OK, changes nothing and
+  writes nothing. Without a matching slot INSERT writes the key and value
+  into the lowest-numbered empty slot, or returns FULL with no write when
+  there is none.
 - DELETE with a matching slot writes the whole slot to zero and returns the
   old value. Otherwise it returns MISS with no write.
 
@@ -226,12 +233,21 @@ A search and an update of one key together     The search sees the bucket before
 INSERT into a full bucket                      FULL, unless the key is already in the bucket, which is
                                                then updated.
 Results of one engine                          Order is free. A search result can pass an older update's.
-Configuration write during traffic             Queries taken after ``cfg_ack`` use the new value on every
-                                               engine. Queries taken before it may use either.
+Configuration write during traffic             Queries taken at a ``clk_core`` edge after the one at
+                                               which ``cfg_ack`` rises use the new value on every
+                                               engine. Queries taken earlier may use either.
 ============================================  =========================================================
 
 Changing a hash matrix row or ``BASE`` while the table holds keys makes
 those keys unreachable. The block does not prevent it.
+
+Every update reads and writes its bucket at one ``BASE``. A write to
+``BASE`` therefore holds new updates back from their owners, waits until
+every update already at an owner has sent its result to the engine that
+took it, and only then changes ``BASE`` and raises ``cfg_ack``. Searches go
+on meanwhile, and updates wait in their engines' update queues, so the host
+must keep taking results while it waits for ``cfg_ack``. The wait is about
+one update's time in flight (see `Throughput and the update rate`_).
 
 Throughput and the update rate
 ------------------------------
@@ -262,10 +278,11 @@ Errors
   update whose read fails returns ERROR and writes nothing.
 - A write answered with ``bresp[1]`` set makes the update's result ERROR and
   sets ``STATUS.STALE[e]`` for that replica. The other replicas keep the new
-  bucket until the next update of that bucket. That update starts from the
-  owner's copy, so when the owner's own write failed it writes the owner's
-  old bucket back into all four replicas.
-- A reserved op returns ERROR after one bucket read.
+  bucket until the next update of that bucket that writes. That update starts
+  from the owner's copy, so when the owner's own write failed it writes the
+  owner's old bucket back into all four replicas.
+- A reserved op returns ERROR after one bucket read on its own engine's
+  channel.
 
 Registers
 ---------
@@ -292,6 +309,13 @@ Bit     STATUS field    Set when
 31:8,   (none)          Read as 0
 3:2
 ======  ==============  ==========================================================
+
+Each bit is set within eight core cycles of its event (a reset pin falling,
+or the B response with the error), unless a core reset begins in those
+cycles, which can lose a write error. An event in a ``clk_cfg`` cycle of a
+write of 1 to its bit leaves the bit set. While a reset is asserted, and for
+up to three ``clk_cfg`` cycles after its pin rises, a write of 1 to its bits
+may leave them set.
 
 ``MATRIX`` rows are write-only and read as zero. ``BASE`` and ``MATRIX`` have
 no reset value. They keep their contents through every reset and are
@@ -326,27 +350,43 @@ What a reset of one domain alone does:
 ============  =====================================================================
 Reset alone   Effect
 ============  =====================================================================
-rst_core_n    Queries and results in flight inside the block are lost, and so are
-              updates in flight, so ``STATUS.CORE_RESET`` is set. The AXI side keeps
-              counting its outstanding reads and writes. After the reset the channel
-              drops exactly that many R beats and B responses, and no new read is
-              issued until they are drained. Queries are taken again from the first
-              cycle after the reset ends, and searches among them wait for the drain.
-              ``BASE``, ``MATRIX`` and ``STATUS`` are kept.
-rst_mem_n     The channels are reset with the memory controller. Every read and every
-              update that was waiting on a channel when the reset began finishes with
-              ERROR, and ``STATUS.MEM_RESET`` and every ``STATUS.STALE`` bit are set.
-              A read that reaches a channel during the reset waits until the reset
-              has ended, so an engine stops taking queries once its queues are full.
-              After the reset traffic resumes with no further action.
+rst_core_n    Queries, results and updates in flight inside the block are lost, so
+              ``STATUS.CORE_RESET`` is set. The AXI side keeps counting its
+              outstanding reads and writes. Reads that reached the channel before
+              the reset are still issued, and their R beats are among those
+              dropped. After the reset the channel drops the R beats owed to the
+              lost reads and takes no new read until they are drained. It drops the
+              owed B responses as they arrive while new reads and writes go out. A
+              B response that comes back during the reset or is dropped after it
+              sets no ``STALE`` bit. Until the owed B responses have come back, an
+              update's read may meet a write of a lost update to its bucket, and
+              then starts from the bucket before or after that write.
+              ``qry<e>_ready`` rises within four ``clk_core`` edges after
+              ``rst_core_n`` rises, and the reads of the new queries wait for the
+              drain. ``BASE``, ``MATRIX`` and ``STATUS`` are kept.
+rst_mem_n     The channels are reset with the memory controller. A channel holds a
+              read or a write from the edge at which the engine hands it over until
+              the R beat or B response for it is taken. Every read and write that a
+              channel holds when ``rst_mem_n`` falls, or takes during the reset or
+              in the five core cycles after ``rst_mem_n`` rises, finishes with
+              ERROR, and so does the search or update that it belongs to. Reads and
+              writes answered before ``rst_mem_n`` falls finish as usual.
+              ``STATUS.MEM_RESET`` and every ``STATUS.STALE`` bit are set.
+              ``rready`` and ``bready`` rise within three ``clk_mem`` edges after
+              ``rst_mem_n`` rises. New reads wait until the reset has ended and the
+              channel has answered the reads it held, one every ``clk_mem`` cycle,
+              so an engine stops taking queries once its queues are full. After the
+              reset traffic resumes with no further action.
 rst_cfg_n     The register port returns to idle, an access in progress is dropped
               without ``cfg_ack``, and ``STATUS`` is cleared. ``BASE``, ``MATRIX``
               and traffic are not affected.
 ============  =====================================================================
 
-A register access that reaches ``BASE`` or ``MATRIX`` is not acknowledged
-while ``rst_core_n`` is asserted, and completes once the core reset has
-ended. ``ID`` and ``STATUS`` answer during a core reset.
+A register access that reaches ``BASE`` or ``MATRIX`` completes once the
+core reset has ended. The one exception is an access that every engine had
+already applied when ``rst_core_n`` fell: it may be acknowledged at the
+first ``clk_core`` edge after the fall. Every access other than one to ``BASE`` or ``MATRIX``, unmapped
+addresses included, answers during a core reset.
 
 Scan shift
 ----------

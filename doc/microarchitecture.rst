@@ -54,6 +54,18 @@ synchronizer and is used as a synchronous reset. ``rst_async_n`` is the core
 reset as it stands at the pin, and is used only to gate the handshake outputs
 ``qry_ready`` and ``res_valid``.
 
+In the top, each reset synchronizer's output resets only the registers of
+its own domain, and the raw pins gate only the ports. Logic of another
+domain, and logic that a reset does not clear, sees a reset through a copy
+(``hte_reset_carry``) whose first stages are cleared by the pin and whose
+last two sample them. A copy therefore changes only at an edge of its clock,
+and asserts two edges after the pin falls. There are four copies:
+``core_reset_mem`` on ``clk_mem`` for the channels' AXI side,
+``mem_reset_core`` on the core tree for the channels' core side, and
+``core_reset_cfg`` and ``mem_reset_cfg`` on the core tree for the register
+port. The memory reset's copies have five stages, so they release after the
+memory domain's own synchronizer, which takes up to four core edges.
+
 Two-beat links
 --------------
 
@@ -109,20 +121,33 @@ two edges after every engine has written the row. ``BASE`` reaches each
 channel through a ``clk_mem`` copy beside it, which loads long before the
 write is acknowledged.
 
+A ``BASE`` write must not change the address under an update that has read
+its bucket and not yet written it. The register port raises ``update_hold``
+as the write arrives, and the crossbar, two registers later, closes the
+update request switch to every owner. The crossbar counts the updates at
+each owner, from the first beat of a request to the grant of the first beat
+of its result, which the owner sends only after its last write has been
+acknowledged. Once the hold has closed the switch for a cycle and every
+count is zero, ``updates_idle`` returns to the register port through two
+registers. The port issues the write when it sees the flag and the hold is
+at least seven edges old, since an older flag can still belong to the last
+``BASE`` write, and acknowledges it like a matrix row. Held updates wait in
+the update queues of the engines that took them, and searches are not held.
+
 Read port
 ~~~~~~~~~
 
-The engine's read-port register (``rd_valid``, ``rd_context``) loads at the
-end of a core cycle that does not end on a ``clk_mem`` edge, so it is stable
-through the cycle that does. ``rd_valid`` is 1 only in cycles in which
-``mem_phase`` is 1, so the channel takes each read exactly once, at the
-``clk_mem`` edge. That edge loads the AR register and writes the
-pending-request FIFO together. ``rd_ready`` is a ``clk_mem`` register of the
-channel. When it is 1, the read that the engine loads into its read-port
-register in the following core cycle is taken at the next ``clk_mem`` edge.
-The channel holds ``rd_ready`` at 0 while it drains stale R beats after a
-core reset. The engine also counts its reads that have not returned and
-never has more than 256.
+The engine hands a read to the channel in its read-port register
+(``rd_valid``, ``rd_context``), and ``rd_ready`` is a ``clk_mem`` register of
+the channel. The engine loads a read only at the end of a core cycle that
+begins on a ``clk_mem`` edge and in which ``rd_ready`` is 1, and the channel
+takes it at the next ``clk_mem`` edge. The register is therefore stable
+through the cycle that ends on that edge, and ``rd_valid`` is 1 only in
+cycles in which ``mem_phase`` is 1, so the channel takes each read exactly
+once. That edge loads the AR register and writes the pending-request FIFO
+together. The channel holds ``rd_ready`` at 0 while it drains stale R beats
+after a core reset. The engine also counts its reads that have not returned
+and never has more than 256.
 
 ``rd_context`` is the 160-bit read context stored in the pending-request FIFO:
 

@@ -99,9 +99,14 @@ Throughput and memory sizes
 Each engine issues at most one bucket read every two core cycles, which is
 one 512-bit read per ``clk_mem`` cycle on its channel. With 300 ns of memory
 latency about 300 / 1.778 = 169 reads are in flight on each channel. The
-response and pending-request FIFOs are 256 entries deep, which covers
-256 x 1.778 = 455 ns of latency at the full rate. A read is issued only with
-a free FIFO entry, so ``rready`` never falls outside reset.
+response and pending-request FIFOs are 256 entries deep, and the engine's
+read port holds one of 256 credits for each read, from loading it until the
+bucket is back in the compare stage. With a latency of N ``clk_mem`` cycles
+from AR to R beat, a credit can serve its next read N + 6 cycles after its
+last, five of them inside the block and one to reuse it. The full rate
+therefore holds up to N = 250, which is 250 x 1.778 = 444 ns. A read is
+issued only with a credit, so a FIFO entry is always free and ``rready``
+never falls outside reset.
 
 ==================  ===========================  ===================  =============
 FIFO                Macros in each channel       Word                 Depth
@@ -180,8 +185,11 @@ asynchronously and released through a synchronizer in their own domain.
 Functional registers use synchronous resets, because ASAP7's scan flop has no
 asynchronous reset. Every handshake output is gated by its domain's reset as
 it stands at the pin, so no port offers or accepts a transfer from the moment
-the logic behind it enters reset, even before the divided clocks run. The
-effect of each reset alone is given in the interface document.
+the logic behind it enters reset, even before the divided clocks run. Logic
+of another domain, and logic that a reset does not clear, reads the reset
+only through a copy that changes at a clock edge (Microarchitecture, section
+Clocks and phase inside the block). The effect of each reset alone is given
+in the interface document.
 
 Power
 -----
@@ -488,3 +496,11 @@ write side of the RTL before and after was proved equal by a structural
 equivalence check with the same registers paired by name (run t36), and
 the lockstep bench of the write side, which runs against release 1.1's
 arithmetic counts, passes and fails on either count's steps swapped.
+
+The fifth change gives every update one ``BASE`` and makes every reset
+copy change only at a clock edge. A ``BASE`` write holds updates back from
+their owners until none is left at an owner (Microarchitecture, section Hash
+matrix), and logic that a reset does not clear reads it through such a copy
+(section Resets above). The bench ``base_switch`` and the netlist check
+``make check-reset-data`` fail on the RTL before the change and pass after
+it (Verification plan).

@@ -498,7 +498,8 @@ stands in for it.
 
 ``hte_bank_gates_tb`` (``tests/bank_gates``) runs ``hte_channel_write``
 beside ``hte_channel_write_enables``, which is the write side as it stood
-in release 1.1 and is kept with the bench as its reference. Both take the
+in release 1.1, with the move condition of the RTL freeze's fifth change,
+and is kept with the bench as its reference. Both take the
 same inputs and the clocks and resets of one ``hte_clocks``, and the gates
 use the kit cell's model with its latch. The bench offers a random input
 in every core cycle, in one of three ways that a run selects:
@@ -709,17 +710,16 @@ first stray acknowledgement, before its effect reaches a port. On commit
   reset, op 1 key 9d112fa0cdc565f0: status 0 value 03dbf477c2b05f, expected
   status 3 value 00000000000000``.
 
-The interface document does not give every part of the outcome, and the
-bench checks only what it gives. It says that every update waiting on a
-channel when the reset began finishes with ERROR, but not what waiting on a
-channel covers: an update between its read and its writes, or one whose
-writes some replicas have answered, is not placed. The bench therefore holds
-updates only once all their writes have been taken on all four channels,
-and holds every channel's B responses. Nor does it say what becomes of a
-write that reaches a channel during the reset (it says so for reads), so the
-bench offers no query during the reset. It gives no bound on when the ERROR
-results or the ``STATUS`` bits come after the reset, so the bench allows
-6,000 cycles. What the replicas hold after the reset depends on the memory
+The bench checks only part of what the interface document gives for a
+memory reset. A channel holds a read or a write until its R beat or B
+response is taken, and every search or update with one held finishes with
+ERROR. The bench holds updates only once all their writes have been taken
+on all four channels, and holds every channel's B responses, so it never
+places an update between its read and its writes, or one whose writes some
+replicas have answered. It offers no query during the reset or in the five
+core cycles after it, and it allows 6,000 cycles for the ERROR results and
+the ``STATUS`` bits, where the document gives eight core cycles for the
+bits. What the replicas hold after the reset depends on the memory
 controller, which the document leaves open; the bench's memory loses every
 write that it has not answered. The owed writes' error answers themselves
 are not seen at the ports, so "each answered once" is judged as one ERROR
@@ -730,6 +730,132 @@ The bench does not cover a reset with some replicas' B responses given and
 others owed, B responses with an error bit, queries offered during the
 reset, a memory reset together with a core reset or in scan shift, or the
 netlist. It judges the RTL with zero delays.
+
+BASE writes during updates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An update reads its bucket on the owner's channel and writes it into all
+four replicas a few hundred cycles later, and both addresses are formed
+from ``BASE``. A ``BASE`` write between the two would make the update read
+one table and write another. The block therefore holds new updates back from
+their owners while ``BASE`` changes, and acknowledges the write only once no
+update is left at an owner (Godwit-HTE interface, section Ordering and
+visibility). The ``cfg_ack`` of a ``BASE`` write can come many hundreds of
+cycles after the request.
+
+``hte_base_switch_tb`` (``tests/base_switch``) is a bench of the top built
+like the memory reset bench. It drives and watches the ports only, makes its
+own copies of the divided clocks and answers each channel from a memory of
+its own. ``MATRIX[k]`` copies key bit k to index bit k mod 24, so the bench
+can give a key any index. Every ``BASE`` lies in a 16 MiB region of its own
+and every index is below 2^16, so no two tables overlap and an address
+names one ``BASE`` and one index. A run has two phases.
+
+#. A replay of the fault, once for each of eight updates, two for each
+   owner (taken by the owner and by its neighbour). With ``BASE`` at B0 the
+   update's bucket at B0 is empty, and at a new B1 the same bucket holds
+   another key in slot 0 of every replica. The memory answers in 100
+   ``clk_mem`` cycles and is always ready. An INSERT is taken at cycle 0,
+   its owner reads at B0 9 cycles later, and the host writes B1 to ``BASE``
+   at cycle 20 to 23. After the result every engine searches both keys.
+#. Random traffic over four tables, each preloaded with 200 keys in 128
+   buckets. Every engine offers a query in 30% of cycles, 45% of them
+   updates (INSERT or DELETE). Each read and write takes 2 to 160
+   ``clk_mem`` cycles, answered in order, the AXI readies are 1 in 85% of
+   cycles and ``res_ready`` in 30% to 100%. Twelve ``BASE`` writes come 200
+   to 1,000 cycles apart, and the first three move to each of the other
+   tables.
+
+The host has at most one update of an index open and nothing else of that
+index meanwhile, and at most one search of an index on each engine, so each
+read and write is matched to its query by channel and address. An update's
+outcome is taken from the bucket at the address its owner read, so the
+bench's tables receive every update wholly at one ``BASE``. A query may use
+any ``BASE`` from the one in force when it was taken (the last whose
+``cfg_ack`` had risen at an earlier core edge) to the newest that the host
+had requested by the time of its read. The bench checks the following, with
+the RTL's own assertions on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Check
+     - When
+   * - Every read is of a bucket that an open query needs, on the query's
+       own channel for a search and on the owner's for an update, at a
+       ``BASE`` allowed for the query, and once
+     - every AR handshake
+   * - Every write belongs to an open update whose read has been seen, is at
+       the address of that read, once on each channel, and carries the
+       update's new bucket. An update that changes nothing writes nothing
+     - every AW and W pair
+   * - Status and value of every result, against the bucket as read. A
+       result for a query that is not open fails
+     - every result
+   * - An update's result leaves after all four B responses of its write
+     - as above
+   * - Every replica equals the others and the bench's tables
+     - after each replay and at the end
+   * - Exactly one ``cfg_ack`` for each register access, never while
+       ``cfg_req`` is 0. ``BASE`` reads back with bits 5:0 at 0
+     - every ``clk_cfg`` edge
+   * - ``cfg_ack`` of a ``BASE`` write within 5,000 cycles and of other
+       accesses within 1,200, no query open for 10,000 cycles, and a limit
+       of 200,000 cycles on the run
+     - always
+
+A failure is reported as an ``ERROR`` line with the cycle, the channel or
+engine, the address with its ``BASE`` and index, and what was expected. A
+write at another address than the update's read is reported as read at one
+``BASE`` and written at another.
+
+``make base-switch`` builds the bench with Verilator and runs it with seeds
+1 and 2. The build takes about a minute and each run 2 s. On the RTL before
+the hold (commit 45fd163) both runs failed in the first replay, seed 1 with
+``ERROR cycle 1609: channel 0 wrote aa86d580 (BASE aa593280, index 00b68c)
+for the INSERT of key 6147656b4565bc8e (engine 0, tag 00, taken at cycle
+1382), which read its bucket at BASE bf606040 (bf8e0340 on channel 0): read
+at one BASE, written at another; expected the write at bf8e0340``. The same
+came on the other three channels. In all eight replays ``cfg_ack`` came
+within 16 cycles of the request, the owner read at B0 and all four replicas
+wrote the bucket at B1, so the key that B1 held was lost and B0 was left
+unchanged. On commit 111fb0b, which adds the hold, both runs passed. Every
+replayed update read and wrote at B0, and the table gives the random phase.
+
+====  ===========  ================  ===========  =========  =======  =====  ======  ======
+Seed  BASE writes  cfg_ack (cycles)  Updates at   Searches   Results  Reads  Writes  Cycles
+                                     a request    in a wait
+====  ===========  ================  ===========  =========  =======  =====  ======  ======
+1     29           24 to 696         607          3,776      7,462    7,462  3,308   25,943
+2     29           24 to 736         564          4,145      9,183    9,183  3,736   28,167
+====  ===========  ================  ===========  =========  =======  =====  ======  ======
+
+The ``BASE`` writes include the replay's 16 and the first of the random
+phase.
+Updates at a request counts the updates that had read their bucket and not
+yet answered when a ``BASE`` write was requested. Searches in a wait counts
+the search results that left while a ``BASE`` write waited for its
+``cfg_ack``.
+
+``make base-switch-fails`` copies the RTL to ``build/base_switch_fault``
+with one fault planted in the crossbar (``tests/base_switch/plant_fault.sh``)
+and passes only when both runs fail on a check of the bench. On commit
+111fb0b the default fault, ``idle_at_once`` (the owners taken as idle as
+soon as the hold starts, so that ``BASE`` changes under the updates at the
+owners), failed both runs with the same message as the RTL before the hold,
+at cycle 1617. With ``SWITCH_FAULT=hold_open`` (update requests let through
+during the hold) both runs failed with ``no cfg_ack for the write of BASE``
+after 5,000 cycles, with about 265 queries open. A copy of the same commit
+whose channels take a new ``BASE`` 16 ``clk_mem`` cycles late failed both
+runs in the first replay, on a read outside every table that no open query
+needs.
+
+The bench does not require searches to go on while a ``BASE`` write waits,
+and it bounds that wait only by its 5,000-cycle limit. It has no ``MATRIX``
+writes in traffic, no ``BASE`` write together with a reset or an AXI error
+response, and no two tables that overlap. It judges the RTL with zero
+delays.
 
 Coverage and mutants
 --------------------
@@ -929,3 +1055,132 @@ FLAT_LEVEL=hte_engine`` times the engine alone with its own constraints.
 insertion delay of 650 ps on clk_core and a crossing of 90 ps between
 clk_mem and clk_core. It was seen to fail on exactly these three, and on the
 same dump cut short.
+
+Resets used as data
+-------------------
+
+A reset synchronizer (``hte_reset_sync``) asserts its output as soon as its
+pin falls and releases it on a clock edge. That output may clear the
+registers of its own clock domain and may gate an output port. A register
+that takes it as data while this reset does not clear it samples a signal
+that changes at any point of its cycle, so two registers that must agree can
+load different values. ``make check-reset-data`` finds such registers in the
+synthesized netlists of both levels with ``scripts/check_reset_data.py``.
+
+The check reads the two netlists and the Liberty files of the cells and the
+SRAM macros, which give the function of every output and the clock, data
+and asynchronous pins of the flops, clock gates and macros. A net is
+asserted asynchronously if it is the output of a flop whose asynchronous
+clear or preset a reset pin drives (a synchronizer stage), or of a flop that
+such a net clears in turn. The engine is checked on its own, with ``rst_n``
+taken as the top's core synchronizer output and ``rst_async_n`` as the pin,
+and the top then confirms that every engine gets exactly these two. A
+register's clock domain is found by tracing its clock back through buffers,
+inverters and clock gates.
+
+========  =================================  =========================
+Domain    Clock                              Own reset
+========  =================================  =========================
+clk_tree  output of ``u_clocks.u_switch``    ``u_clocks.u_core_reset``
+clk_mem   output of ``u_clocks.u_mem_gate``  ``u_clocks.u_mem_reset``
+clk_cfg   output of ``u_clocks.u_cfg_gate``  ``u_clocks.u_cfg_reset``
+clk       engine port ``clk``                engine port ``rst_n``
+========  =================================  =========================
+
+The sampling pins are the data inputs of flops, the enable and test enable
+of clock gates, the inputs that a macro samples and the engine inputs that
+reach one of these. The check follows each of them back through the
+combinational logic to register outputs and inputs. An asynchronously
+asserted net in that cone is accepted only in the cases below, and every
+other one is reported with the register, the pin, the net with its
+synchronizer and the reason.
+
+============  ================================================================
+Case          Condition on the register
+============  ================================================================
+Same reset    It is cleared asynchronously by the net itself, or by the pin
+              that asserts the net and runs on the net's clock (the next
+              stage of a synchronizer).
+Own reset     The net is the reset of its own domain, and with the net
+              asserted and every other input unknown, three-valued
+              evaluation gives the pin a constant value.
+Synchronizer  It is a flop without asynchronous pins whose data input takes
+              the net through buffers and inverters only, and whose output
+              feeds nothing but the data input of one more such flop on the
+              same clock.
+============  ================================================================
+
+The last case covers the copies of a reset that assert and release on a
+clock edge, whether their first plain stage takes the pin or a stage that
+the pin clears. The outputs of such copies are ordinary signals and may be
+used anywhere. The check prints one line for each register and net, grouped
+by instance, and ends with ``PASS reset data`` or ``FAIL reset data``. It
+also fails on a missing file, a line it can't parse, an unknown cell, a cell
+output without a function, a net without a driver, an unconnected input, a
+combinational loop, and an asynchronous pin that no reset drives. Both
+levels take about 20 s.
+
+On commit 45fd163 the engine had no finding, and the top failed with 113
+findings on 77 registers, all of them real, besides the excepted one below.
+
+=================  ============================================  ==========================
+Module             Registers                                     Net taken
+=================  ============================================  ==========================
+hte_channel_write  ``full``, ``wr_ready``                        ``core_reset_mem``,
+                                                                 ``mem_rst_n``,
+                                                                 ``mem_reset_core``
+hte_channel_write  ``flush_count``, ``owed``, ``wack_valid``,    ``mem_reset_core``
+                   ``wack_error``, ``write_error``
+hte_channel_write  ``aw_valid``, ``w_valid``, ``open_count``,    ``core_reset_mem``,
+                   ``drop_count``, the gate ``u_word_gate``      ``mem_reset_core``
+hte_channel_write  ``b_valid``                                   ``core_reset_mem``
+hte_channel_read   ``drop_count``, ``beat_valid``, ``rd_ready``  ``core_reset_mem``
+hte_channel        ``read_flush``                                ``mem_reset_core``
+hte_regs           ``ack``, ``pending``, ``cfg_rdata``           ``core_rst_n`` on clk_cfg
+hte_regs           ``row``, ``row_data``, ``base_high``          ``core_rst_n``, which does
+                                                                 not clear them
+hte_regs           ``core_reset_flag``, ``mem_reset_flag``,      ``core_reset_cfg``,
+                   ``stale``                                     ``mem_reset_cfg``
+hte_clock_switch   the gate ``u_scan_gate``                      ``scan_on``
+=================  ============================================  ==========================
+
+The last one differs from the others, and the check excepts it by name,
+with its reason printed beside it. ``scan_on`` is cleared asynchronously by
+the scan side's synchronizer of ``rst_core_n``, so a core reset asserted
+while ``clk_scan`` runs in scan mode can change the gate enable close to a
+``clk_scan`` edge and shorten a pulse of the core tree. The clear is there so
+that a ``clk_scan`` held still at power-up, high or low, cannot keep the core
+clock off. In functional operation ``scan_on`` is already 0, so the clear
+does not change the enable, and the integration notes (section Scan) keep
+``rst_core_n`` high while ``scan_mode`` is 1. An exception that matches no
+finding, where its register is in the netlist, fails the check.
+
+After the RTL freeze's fifth change (Specification) the check passes on
+both levels with that one exception.
+
+The clocks bench (``tests/clocks/run.sh``, ``make check-clocks``) judges the
+reset copies in simulation, in four states and in two. Each copy must
+change only at an edge of its own clock, be asserted two edges of that clock
+after the pin falls, also for a pulse shorter than a core cycle, and release
+no earlier than the synchronizer of its source domain. On commit 45fd163 it
+failed with ``core_reset_mem changed between clk_mem edges``, and the same
+for the other three copies.
+
+``make check-reset-data-fails`` runs the check on a hand-made netlist
+(``tests/cases/reset_data_bad.v``) with the top's clocks and
+synchronizers. Its one fault is a clk_mem register that takes the core
+synchronizer's output, and the check must fail with exactly this finding::
+
+    FAIL drop_count[0] (D on clk_mem): takes core_q1 (stages[1] of u_clocks.u_core_reset), the reset of clk_tree
+
+Beside it stand the legal uses, which must pass: a register that its own
+reset clears, a reset pin that gates an output, and a copy of a reset in
+each of the two forms above. With the fault taken out, the same netlist
+passed.
+
+The check judges structure only. It does not judge timing, the recovery
+and removal of a release, or how well a synchronizer resolves
+metastability, and it takes any pair of plain flops that matches the last
+case as a synchronizer. It reads the synthesized netlists, before the scan
+chains are stitched. Where the three-valued evaluation can't show that a
+reset clears a pin, the pin is reported, even if the logic would clear it.
