@@ -74,7 +74,7 @@ set engine_chains 4
 set scan_strips 2
 set scan_tail 2
 set scan_exclude {u_clocks.phase* u_clocks.started* u_clocks.mem_enable* u_clocks.cfg_enable* u_clocks.u_switch.*}
-set scan_no_chain_end {*first_stage* *sampled\[0\]*}
+set scan_no_chain_end {*first_stage* *sampled*0*}
 
 # Placement
 set place_density 0.60
