@@ -116,6 +116,106 @@ write_corner_summary eco_routed $corners
 write_corner_summary eco_routed_shift $shift_corners
 report_long_paths $results/eco_routed_long_paths.rpt
 
+# Drivers near the slew limit
+# Sign-off's extraction of run t40 read one pin 0.1 ps over the cells' 320 ps
+# slew limit, at the end of a long net from an acknowledgement register of
+# the smallest drive, where this stage's wires kept it under. repair_design
+# with a margin judges the wires from placement here, and on t40 it buffered
+# 3,048 nets and left setup 250 ps short. The driver of every net that comes
+# within 5% of the limit on the extracted wires is made one size larger in
+# place instead, and only its nets are routed again.
+set slew_near 304
+set_max_transition $slew_near [current_design]
+report_check_types -max_slew -violators > $results/eco_slew_near.rpt
+set near_pins {}
+set near_report [open $results/eco_slew_near.rpt]
+foreach line [split [read $near_report] "\n"] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+    lappend near_pins $name
+  }
+}
+close $near_report
+set_max_transition 320 [current_design]
+
+# Drive strength of a kit cell name (xp5, x1, x1p5, x12f), as a number
+proc drive_of {size} {
+  return [string map {p .} [expr {[string index $size 0] eq "p" ? "0$size" : $size}]]
+}
+
+# Whether a cell is barred from the flow
+proc dont_use {name} {
+  foreach pattern $::env(DONT_USE) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The next larger cell of the same family and flavour, or nothing
+proc next_drive {master} {
+  set size_pattern {(p?[0-9]+(?:p[0-9]+)?)(f?)}
+  if {![regexp "^(.+x)$size_pattern\(_ASAP7_75t_\\w+)\$" $master -> head size flavour suffix]} {
+    return ""
+  }
+  set best ""
+  foreach cell [get_lib_cells */$head*$suffix] {
+    set name [get_property $cell name]
+    if {![regexp "^[string map {. \\.} $head]$size_pattern[string map {. \\.} $suffix]\$" $name -> other other_flavour]
+        || $other_flavour ne $flavour || [drive_of $other] <= [drive_of $size]
+        || [dont_use $name]} {
+      continue
+    }
+    if {$best eq "" || [drive_of $other] < [drive_of $best_size]} {
+      set best $name
+      set best_size $other
+    }
+  }
+  return $best
+}
+
+remove_fillers
+global_route -start_incremental
+set resized {}
+foreach name $near_pins {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    puts "eco: slew: no pin $name"
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [get_cells -of_objects $driver]
+    set inst_name [get_full_name $inst]
+    if {$inst_name in $resized} {
+      continue
+    }
+    set master [get_property $inst ref_name]
+    set larger [next_drive $master]
+    if {$larger eq ""} {
+      puts "eco: slew: no larger cell than $master for $inst_name"
+      continue
+    }
+    replace_cell $inst $larger
+    lappend resized $inst_name
+    puts "eco: slew: $inst_name from $master to $larger for $name"
+    foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+detailed_placement
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $results/eco_drc.rpt -bottom_routing_layer $min_layer \
+  -top_routing_layer $max_layer -verbose 1
+puts "eco: slew: [llength $near_pins] pins within $slew_near ps, [llength $resized] drivers made larger,\
+  [route_violations eco_drc.rpt] routing violations"
+read_extracted eco_slew
+
 # Repairs on the routed wires
 # Fill comes out so that a resized or new cell finds room, and goes back
 # once the cells are legal. The router keeps every sound wire and routes
