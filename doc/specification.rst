@@ -215,14 +215,14 @@ Level               Requirements  Synthesized  Placed, taps and fill
                                                aside
 ==================  ============  ===========  ========================
 Engine              26,000        51,734       60,703 (run e10)
-Top's own cells     14,000        29,600       92,026 (run t37)
-In all              118,000       236,536      334,838
+Top's own cells     14,000        29,693       90,284 (run t40)
+In all              118,000       236,629      333,096
 ==================  ============  ===========  ========================
 
 The synthesized counts are those of the flow, the engine's in run t22
-with ``REMOTE_DEPTH`` at 4, and the top's in run t37 with the clock-gated
-write banks, the write side's counts of the RTL freeze's fourth change and
-the engine views of e10. The top's counts leave out its 20 macros (four engines and 16
+with ``REMOTE_DEPTH`` at 4, and the top's in run t40 with the clock-gated
+write banks and the RTL freeze's fourth and fifth changes, on the engine
+views of e10. The top's counts leave out its 20 macros (four engines and 16
 SRAMs).
 
 Most of the difference is in the registers, because in ASAP7 a register
@@ -231,10 +231,10 @@ its polarity adds an inverter, and the kit has no flip-flop with an enable,
 so each register with an enable adds a multiplexer gate before its data
 input. In the engine, the 13,470 registers with their 12,912 inverters and
 12,451 enable multiplexers are 38,833 of the 51,734 cells (75%). In the top
-the 11,967 registers with their 8,963 inverters and 1,491 enable
-multiplexers are 22,421 of the 29,600 cells (76%), since the write banks
+the 12,002 registers with their 8,996 inverters and 1,490 enable
+multiplexers are 22,488 of the 29,693 cells (76%), since the write banks
 load through clock gates (section Area recovery in the top). The other
-logic, 12,901 cells in the engine and 7,179 in the top, is half the
+logic, 12,901 cells in the engine and 7,205 in the top, is half the
 engine's estimate and half the top's.
 
 The first synthesis of the engine, with the planned ``REMOTE_DEPTH`` of 8,
@@ -302,15 +302,15 @@ the SRAMs' wrappers, the read error bits and the response registers.
 Unit                  Registers  Inverters   Enable        Other   Cells   Area (um2)
                                              multiplexers  logic
 ====================  =========  ==========  ============  ======  ======  ==========
-channels, AXI read    2,440      2,406       273           1,721   6,840   1,040
-channels, AXI write   4,448      4,370       10            1,024   9,852   1,597
-channels, FIFO logic  3,944      1,641       876           3,157   9,618   1,727
-crossbar              699        129         72            2,289   3,189   486
-register port         394        391         110           111     1,006   157
-clocks and resets     38         36          3             22      99      17
-top level             4          4           0             73      81      7
-all, units apart      11,967     8,977       1,344         8,397   30,685  5,031
-all, flow (flat)      11,967     8,963       1,491         7,179   29,600  4,921
+channels, AXI read    2,440      2,399       287           1,737   6,863   1,044
+channels, AXI write   4,448      4,401       56            964     9,869   1,597
+channels, FIFO logic  3,944      1,640       879           3,149   9,612   1,725
+crossbar              724        142         72            2,342   3,280   501
+register port         399        395         105           139     1,038   161
+clocks and resets     43         41          3             21      108     19
+top level             4          4           0             71      79      7
+all, units apart      12,002     9,022       1,402         8,423   30,849  5,052
+all, flow (flat)      12,002     8,996       1,490         7,205   29,693  4,939
 ====================  =========  ==========  ============  ======  ======  ==========
 
 .. cell-table hte_top end
@@ -364,7 +364,8 @@ about 51.6%. The measured result is close to the plan. The flat synthesis
 lost 4,363 cells and 503 um2 on the engine views of e09 (run t30), and
 4,375 cells and 503 um2 on those of e10 (run t35). The floorplan check reads
 51.61% at the start of placement in both, and 51.57% in run t37, after the
-RTL freeze's fourth change took another 23 um2 from the flat synthesis.
+RTL freeze's fourth change took another 23 um2 from the flat synthesis. The
+fifth change adds 18 um2, and run t40 reads 51.60%.
 
 Other candidates were weighed and left:
 
@@ -417,26 +418,26 @@ saving is not measured.
 Top layout by kind
 ~~~~~~~~~~~~~~~~~~
 
-The routed top holds about three times its synthesized cells. Run t37,
-the layout of release 1.2, counts them by the need that placed them
+The routed top holds about three times its synthesized cells. Run t40
+counts them by the need that placed them
 (``make count-cells``), with the repeaters by bus and the hold buffers by
 endpoint.
 
 ==========================================  ========
 Kind                                        Cells
 ==========================================  ========
-design cells, with the 20 macros            30,100
-port buffers                                1,609
-repeaters of setup repair                   26,357
-repeaters for wire length                   4,382
-repeaters for slew and load                 2,749
+design cells, with the 20 macros            30,191
+port buffers                                1,807
+repeaters of setup repair                   24,573
+repeaters for wire length                   4,849
+repeaters for slew and load                 2,188
 repeaters of the reset chains               12
-repeaters of the test enables               434
-hold buffers                                25,702
-clock tree                                  681
-placed, taps and fill aside                 92,026
+repeaters of the test enables               435
+hold buffers                                25,485
+clock tree                                  744
+placed, taps and fill aside                 90,284
 taps and end caps                           13,974
-fill and decap                              122,226
+fill and decap                              121,632
 ==========================================  ========
 
 Port buffers answer sign-off's rule that no port meets logic without a
@@ -444,12 +445,11 @@ buffer. The repeaters carry the long buses across the die: the links between
 each engine and its channel, the broadcast to all four engines, the crossbar
 links and the AXI registers. The test enables' repeaters are the trees of
 ``scan_en`` and of the clock gates' bypass, which the flow builds by
-location. Hold buffers sit at the SRAMs' inputs (7,019), at the AXI input
-registers (6,493), which take data from ports with no outside delay while
-their clock comes through the whole tree, at the scan inputs of the chains
-(6,281), at output ports (3,564) and at other endpoints (2,345). That is
-6,299 more than on t25's layout. The ECO stage now repairs hold to 14 ps,
-where t25's repaired it to 10 ps.
+location. Hold buffers sit at the scan inputs of the chains (7,357), at
+the SRAMs' inputs (7,156), at the AXI input registers (6,192), which take
+data from ports with no outside delay while their clock comes through the
+whole tree, at the engines' inputs (1,444), at output ports (996) and at
+other registers (2,340). The ECO stage repairs hold to 14 ps.
 
 
 RTL freeze

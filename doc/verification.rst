@@ -867,33 +867,39 @@ coverage check for both levels in its function steps (``scripts/ci.sh``),
 so CI fails when either level falls below the bar.
 
 ======  ==================  ==================  ====================================
-Level   Lines               Branches            Mutants caught at the release bars
+Level   Lines               Branches            Mutants caught by the testbench alone
 ======  ==================  ==================  ====================================
-Top     99.8% (857 of 859)  99.7% (351 of 352)  30 of 30, and 19 of 20 in control
+Top     99.8%               99.7%               29 of 30, and 19 of 20 in control
 Engine  100%                100%                28 of 30, and 19 of 20 in control
 ======  ==================  ==================  ====================================
 
-These are the figures of release run r04 (commit d360d5c), counted on the
-design's own testbench alone, as a release run counts them. The two lines
-and the branch left at the top are the flush answer of a write channel
-(``hte_channel_write``, lines 153 and 154), which no run of the testbench
-reaches. The bench of a memory reset with writes owed (section Memory
-reset with writes owed) reaches them as an extra bench of the top, which a
-release run does not count.
+These are the figures of the record runs on commit 81f1925 (run t41 and
+the engine's layout e10), counted on the design's own testbench alone, as a
+release run counts them. The lines and the branch left at the top are the
+flush answer of a write channel (``hte_channel_write``), which no run of
+the testbench reaches. The bench of a memory reset with writes owed
+(section Memory reset with writes owed) reaches them as an extra bench of
+the top, which a release run does not count.
 
-The top's control mutant that survives is new in release 1.2. The write
-side's owed count now forms its down step apart (Specification, section
-RTL freeze, fourth change), and the draw, which follows each expression's
-own text, took bit 6 of that step (``u_channel2.u_write.owed_down[6]``
-inverted). The count only matters at a memory reset with writes owed,
-which the testbench never has, so no run of it fails. The memory reset
-bench fails on the same fault planted in every channel (``make
-memory-reset-fails``). Release 1.1's draw had caught 20 of 20 at the top
-(run r02), so the top's control figure at the release bars is one under
-release 1.1's. With the memory reset bench counted, as a run without the
-release bars counts it, the top's check caught 30 of 30 and 20 of 20, with
-100% of lines (859 of 859) and of branches (352 of 352), in CI's function
-step on commit aab46fa.
+The draw follows each expression's own text, so it changes with the RTL.
+Two of the top's mutants survive the testbench alone, and each is caught by
+an extra bench:
+
+- ``u_channel2.u_write.owed_down[6]`` inverted (control), the write side's
+  owed count stepping down (Specification, section RTL freeze, fourth
+  change). The count only matters at a memory reset with writes owed,
+  which the testbench never has. The memory reset bench catches it, and
+  fails on the same fault planted in every channel (``make
+  memory-reset-fails``).
+- ``u_crossbar.answered[0]`` inverted, in the count of updates at owner 0
+  (fifth change). The count only matters while a ``BASE`` write waits, and
+  the testbench writes ``BASE`` only before traffic. The ``BASE`` switch
+  bench catches it.
+
+With both extra benches counted, as a run without the release bars counts
+them, the top's check caught 30 of 30 and 20 of 20 in run t41's record run.
+Release 1.2's run r04 had caught 30 of 30 and 19 of 20 at the release bars
+on the RTL before the fifth change.
 
 At the top the turnovers of ``update_heavy`` catch an inverted allocation
 of entry 12 in the owner's age order, which survived when the top caught 28

@@ -592,3 +592,36 @@ this file.
      - drc passed at both levels
      - as e10 and t37
      - 9,540 engine, 12,003 top
+   * - t39
+     - 2026-12-22
+     - hte_top
+     - final database, sign-off's slack and electrical checks on the RTL freeze's fifth change; floorplan check failed on a scan chain's last flop
+     - -3.1 (placement), +37.2 (clock tree), -9.6 (global route), +1.0 (ECO, flow), -3.2 (sign-off)
+     - -0.01 (placement), 0 (flow), -0.003 (sign-off)
+     - +14.0 (FF, flow), +5.9 (FF, sign-off)
+     - 1,318 tracks, none short
+     - 0 (router)
+     - 12,002 registers and 17,604 other cells synthesized
+     - not counted
+   * - t40
+     - 2026-12-23
+     - hte_top
+     - final database, flat timing, sign-off record run stopped in its DRC: electrical failed on one pin's slew (320.1 ps of 320)
+     - -107.8 (placement, scan enable), +28.2 (clock tree), +2.5 (global route), +27.5 (final, flow)
+     - 0 (flow)
+     - +14.0 (FF, flow)
+     - 1,254 tracks, none short
+     - 0 (router)
+     - 12,002 registers and 17,604 other cells synthesized
+     - not counted
+   * - t41
+     - 2026-12-23
+     - hte_top
+     - t40 with a driver made larger in the ECO stage; final database, sign-off record run (PASS), own checks
+     - +27.5 (final, flow), +33.1 (sign-off)
+     - 0
+     - +14.0 (FF, flow), +10.9 (FF, sign-off, both modes)
+     - as t40
+     - 0 (router), drc passed
+     - 90,284 placed, taps and fill aside
+     - 12,277
