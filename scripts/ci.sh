@@ -98,8 +98,12 @@ step signoff_engine_function signoff_partial "$logs/signoff_engine_function" \
   after engine_flow engine_early signoff_partial "$logs/engine_early" \
     signoff/hte_engine.toml --early build/hte_engine/placed.def -j "$jobs" --out build/signoff/ci_engine_early &
   after engine_flow top_synthesis make --no-print-directory ENGINE_VIEWS_STAGE=placed build/hte_top/synth.v
-  after top_synthesis top_equivalence make --no-print-directory ENGINE_VIEWS_STAGE=placed equivalence-top &
-  after top_synthesis top_reset_data make --no-print-directory ENGINE_VIEWS_STAGE=placed check-reset-data &
+  # Two makes at once would both rewrite the synthesis keys, so these two
+  # run one after the other.
+  {
+    after top_synthesis top_equivalence make --no-print-directory ENGINE_VIEWS_STAGE=placed equivalence-top
+    after top_synthesis top_reset_data make --no-print-directory ENGINE_VIEWS_STAGE=placed check-reset-data
+  } &
   after top_synthesis top_early signoff_partial "$logs/top_early" \
     signoff/hte_top.toml --early build/hte_top/synth.v -j "$jobs" --out build/signoff/ci_top_early
   wait
